@@ -1,0 +1,261 @@
+Specification
+=============
+
+The occlusion classifier labels every 8x8 block of a 1080p frame with one of nine states: normal, covered or uncovered, for each of the
+block's three candidate vectors. It runs a Viterbi trellis along each block row. The forward pass adds, compares and selects survivor costs as
+the blocks arrive in raster order, and the traceback then walks the row from its east end and sends one label per block to the interpolator,
+in reverse column order. The sky130 block is a second source of an IHP SG13G2 part and keeps its function, clocks and interfaces, so the
+same RTL is synthesized for both kits with kit-specific memory and clock-gate wrappers.
+
+The ports, beat formats, registers, ordering rules and resets are in the interface document. This document gives the arithmetic, the
+pipeline, the memories, the clocks and the floorplan.
+
+Trellis
+-------
+
+State s = 3c + k names candidate c (0 to 2) and class k (0 normal, 1 covered, 2 uncovered). Block j of a row (j = 0 to 239) has vectors
+v_j,c, hit counts hf_j,c and hb_j,c and errors e_bil, e_prev and e_next for each candidate. The registers in the formulas are those of the
+row's setting (interface document, Configuration and rows).
+
+Multiplier
+~~~~~~~~~~
+
+Every weighting uses one product, written a (x) w, of an unsigned 8-bit operand a (an error, a scaled deficit or a clamped distance) and an
+unsigned 8-bit weight w in units of 1/256. It is the truncated, error-compensated radix-4 Booth product of *A module generator for
+variable-precision multiplier core with error compensation for low-power DSP applications* (section II), with the multiplier recoded from
+its zero-extended 9-bit form and the lower τ = 8 product columns left out:
+
+1. Booth digits. With w_-1 = w_8 = w_9 = 0, digit q_k = -2 w_2k+1 + w_2k + w_2k-1 for k = 0 to 4, so w = sum of q_k 4^k, each q_k is one of
+   -2, -1, 0, 1, 2, and q_4 = w_7 is never negative. Recoding the 8-bit weight as a signed number would read weights of 128 and above as
+   negative.
+2. Rows. Row k is r_k = q_k a 4^k where q_k >= 0, and r_k = -(|q_k| a 4^k) - 1 where q_k < 0. That is the one's complement of the magnitude,
+   without the +1 that a full multiplier adds at column 2k.
+3. Kept part. The sum K = sum over k of floor(r_k / 256), where floor rounds toward minus infinity. In hardware these are bits 8 and up of
+   each sign-extended row, so no carry crosses the cut.
+4. Compensation. With t_k = bit 7 of r_k (its two's complement form) for k = 0 to 3, the carries c_0 = t_0 OR t_1, c_1 = t_2 OR t_3 and
+   c_2 = (t_0 AND t_1) OR (t_2 AND t_3) stand for the columns left out, including the +1 terms of step 2.
+5. Result. a (x) w = max(0, K + c_0 + c_1 + c_2), which lies in 0 to 254.
+
+Over all 65,536 operand pairs the result differs from a w / 256 by -1.73 to +1.41, with a mean of -0.02 (computed by the reference model).
+The clamp at 0 acts only for a = 0 and w = 170 or 171.
+
+Data cost
+~~~~~~~~~
+
+.. math::
+
+   D_j(3c+0) = \min(511,\ e_{bil} \otimes W\_BIL + BIAS\_NORMAL)
+
+   D_j(3c+1) = \min(511,\ e_{prev} \otimes W\_PREV + 16\,hb_{j,c} \otimes W\_DEF + BIAS\_COVERED)
+
+   D_j(3c+2) = \min(511,\ e_{next} \otimes W\_NEXT + 16\,hf_{j,c} \otimes W\_DEF + BIAS\_UNCOVERED)
+
+The coverage deficit counts the projection hits that contradict the class: a covered block is seen in the previous frame but not in the next,
+so every backward hit counts against it, and an uncovered block the other way round. The deficit is scaled to 8 bits (16 hb is at most
+240). A block has 15 products: 9 match-error products and 6 deficit products. D is at most 511 and takes 9 bits.
+
+Transition cost
+~~~~~~~~~~~~~~~
+
+For j >= 1, with the vector distance dist(u, v) = |u_x - v_x| + |u_y - v_y| (at most 511 + 127):
+
+.. math::
+
+   T_j(3c'+k', 3c+k) = \min(511,\ \min(dist(v_{j-1,c'}, v_{j,c}),\ CLAMP) \otimes W\_SMOOTH + PEN\_k'\_k)
+
+T is at most 509 (254 + 255), so the saturation never acts, and it takes 9 bits. The nine products of a block are one for each candidate pair (c', c).
+
+Survivor update
+~~~~~~~~~~~~~~~
+
+The data cost of a block is added to the transitions that leave it, so that the loop holds one addition:
+
+.. math::
+
+   X_j(s', s) = D_{j-1}(s') + T_j(s', s) \le 1022
+
+   M_0(s) = 0, \qquad M_j(s) = \min_{s'} \big(M_{j-1}(s') + X_j(s', s)\big), \quad BP_j(s) = \arg\min_{s'} (\ldots) \quad (j \ge 1)
+
+At the end of the row the final cost is F(s) = M_239(s) + D_239(s), and the row's last state is s_239 = argmin F. The traceback then follows
+s_j-1 = BP_j(s_j) down to s_0. Every minimum breaks ties toward the lower state index.
+
+Survivors are held as W-bit numbers modulo 2^W, W being the package constant ``SURVIVOR_WIDTH`` (12 to 16), and are never normalized. Two
+survivor sums a and b compare as a < b when bit W-1 of (a - b) mod 2^W is set. This equals the true comparison when |a - b| < 2^(W-1).
+The bound holds: every survivor M_j(s) lies within 1,022 of the smallest M_j, because the smallest plus one X is at least M_j(s), and X is at
+most 1,022. The sums that the update compares therefore differ by at most 1,022 + 1,022 = 2,044, and the final costs by at most
+1,022 + 511 = 1,533, both below 2^11 = 2,048. Since D and T saturate at 511 whatever W is, W changes the size and never a label.
+
+The nine-way minimum is two levels of three-way minimum: groups {0,1,2}, {3,4,5} and {6,7,8} first, then the three winners. Each level
+prefers the lower index on a tie, which gives the lowest index among equal minima.
+
+Label
+~~~~~
+
+For column j with state s_j = 3c + k:
+
+- fetch mode k, column j, vector v_j,c;
+- confidence min(63, max(0, min over s != s_j of D_j(s) - D_j(s_j))), the margin of the chosen state's data cost below the best other
+  state's data cost of the same block.
+
+The confidence takes D from the SRAM for columns 0 to 238 and from the traceback start register for column 239. Both hold the exact 9-bit
+values, so they agree.
+
+Pipeline
+--------
+
+The block takes a beat every core cycle and a block every two. Counted from edge 0, which takes the last beat (beat 1) of block j:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Registered at this edge
+   * - 1
+     - input register: beat 1 of block j, with beat 0 held from the edge before
+   * - 2, 3
+     - data cost D_j (products in the first cycle, sums and saturation in the second); transition cost T_j in parallel
+   * - 4
+     - X_j+1 is formed from D_j as soon as T_j+1 exists; for block j itself X_j = D_j-1 + T_j
+   * - 5, 6
+     - ACS cycle A (81 sums and the first three-way minima) and cycle B (second minima, survivors M_j, backpointers BP_j)
+   * - 7
+     - at the row's end: final sums F and their first three-way minima
+   * - 8
+     - second minimum: s_239; the traceback start register of the row's bank is loaded
+   * - 9
+     - label register of column 239
+   * - 10
+     - FIFO write of column 239: the write pointer that covers it is registered
+
+The survivors M_j registered at edge 6 enter the update of block j+1 at its cycle A, exactly two cycles later, which matches the input rate.
+The loop M -> add -> compare -> select -> M spans cycles A and B and can't be pipelined further, so the ACS is built as one compact group with
+log-depth adders and comparators. Backpointers, data costs and vectors of column j are written into the SRAMs of the row's bank as they are
+produced. The traceback of a row reads columns 238 down to 0 at one column per core cycle while the FIFO has room, and takes column 239 from
+the start register. An assertion in the RTL checks the 11-cycle latency bound of the interface document, and another checks that the survivor
+update of each block uses the survivors registered two cycles before it at full rate.
+
+Configuration follows the rows: when the row's first data beat is taken, the shadow registers are copied into a row set, and a row-start
+marker that travels with block 0 loads each stage's fields from the row set as it reaches that stage. A row lasts at least 480 cycles, far
+longer than the pipeline, so every stage loads the row set of its own row.
+
+Memories
+--------
+
+All seven memories are sky130_sram_2kbyte_1rw1r_32x512_8 behind the wrapper ``occ_sram_512x32``. The 1RW port writes during the forward pass
+and the R port reads during the traceback. Each memory holds two row banks of 240 words, addressed {bank, column} with the bank equal to the
+row's parity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instances
+     - Word at {bank, j}
+   * - data costs
+     - ``u_dc0``, ``u_dc1``, ``u_dc2``
+     - candidate c: D_j(3c) in bits 8:0, D_j(3c+1) in 17:9, D_j(3c+2) in 26:18
+   * - backpointers
+     - ``u_bp0``, ``u_bp1``
+     - BP_j(s) in bits 4s+3:4s for s = 0 to 7 in ``u_bp0``, BP_j(8) in bits 3:0 of ``u_bp1``
+   * - candidate vectors
+     - ``u_vec0``, ``u_vec1``
+     - v_j,0 and v_j,1 in ``u_vec0``, v_j,2 in ``u_vec1``
+
+Unused bits are written as zero. The macro registers its inputs at the rising edge and delivers read data after the falling edge. A register
+at the macro's pins, with no logic in front of it, captures the data at the next rising edge, so the wrapper gives one cycle of read latency
+on both kits. The IHP wrapper uses RM_IHPSG13_2P_512x32_c2_bm_bist with port A writing and port B reading.
+
+A read never addresses the word that is written in the same cycle. Row r+1 writes the other bank, so it never meets row r's traceback. Row r+2 writes row r's bank from column 0 upward while row r's traceback reads it downward, so row r+2's first beat is taken only once
+row r's traceback has finished. Within a row, column 239 is written just as the traceback could start, so the traceback never reads column 239
+from the SRAM. Its state, backpointers, vectors and data costs come from the traceback start register of the row's bank. There are two start
+registers, one for each bank, so a row whose traceback waits behind a long output stall keeps its own start values while the next row ends.
+An RTL assertion checks every port pair of every memory for a same-word access.
+
+Each SRAM port's clock is gated, and runs only in a cycle in which that port is accessed.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core clock
+     - ``clk``
+     - 13.333 ns (75 MHz)
+     - everything but the label output
+   * - vector clock
+     - ``vclk``
+     - 14.993 ns (66.7 MHz), asynchronous to ``clk``
+     - label output and FIFO read side
+   * - scan shift
+     - ``clk``, ``vclk``
+     - 50 ns (20 MHz) in mode ``shift``
+     - each chain in its own domain
+
+Mode ``func`` has ``scan_mode`` and ``scan_en`` low, mode ``shift`` has both high. Each mode has its own constraints file.
+
+Labels cross from ``clk`` to ``vclk`` through ``occ_label_fifo``, an asynchronous FIFO of 16 words with Gray-coded 5-bit pointers and
+two-stage synchronizers (``occ_sync``). The FIFO words are written on ``clk`` and read on ``vclk`` only after the synchronized write pointer
+shows them. The traceback waits while the FIFO is full. The core-side read-pointer synchronizer and the full flag run on the free-running
+clock, so the flag is current when the traceback's clock gate opens.
+
+Each domain has a reset synchronizer (``occ_reset_sync``) of two stages that asserts at once and releases at the domain's clock. The FIFO's
+write side and the core side of the crossing are reset by either reset, and so is its read side: each side's synchronizer takes the AND of
+both reset pins, so both FIFO pointers and both pointer synchronizers clear at the same moment and the read side never sees a stale write
+pointer. The output register is reset by the vector reset alone. A core reset therefore leaves a label that is already offered in place. The
+traceback sees the vector reset through the core domain's copy of it and drops rows as the interface document describes. With ``scan_mode``
+high, every synchronizer's reset output is replaced by its reset pins.
+
+Clock gating and power
+----------------------
+
+Idle standard-cell power must stay under 15% of full load, so the core clock is gated at the root of each branch with sky130_fd_sc_hd__sdlclkp
+behind ``occ_clock_gate``, whose test enable is ``scan_en``:
+
+- the forward datapath (data cost, transition cost, ACS) runs while a block is in it;
+- the traceback runs while a traceback runs;
+- the configuration registers run only in a cycle that writes them, and the FIFO storage likewise;
+- each SRAM port's clock runs only in a cycle that accesses it.
+
+The input handshake, the row control, the FIFO pointers and the reset synchronizers run free. The gates sit at the root of the tree, where
+they add to the insertion delay, which must stay under 3.5 ns at the slow corner with 0.6 ns of skew.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. The flow swaps and stitches them by script after placement into eight chains, balanced and ordered by
+location, none ending on a synchronizer's first stage. Chain 7 holds the vector-clock domain, so no chain changes clock and no lockup latch
+is needed. A scan-shift simulation flushes a pattern through every chain.
+
+Size
+----
+
+The survivor width W sets the size of the ACS, which dominates, and was planned at 14 with 12 to 16 allowed. Throughput does not depend on
+W. The first synthesis counts the cells and W is set to come nearest 35,000 cells.
+
+Floorplan
+---------
+
+The block is one flat level. Its core is a rectangle of aspect ratio 1.6 to 1, wider than tall, with 46% utilization counting cells and
+macros. The SRAMs take 7 x 683.1 x 416.54 um = 1.99 mm². With 0.34 to 0.42 mm² of standard cells the core is 5.07 to 5.25 mm², between
+2,850 by 1,780 um and 2,900 by 1,810 um. The trial floorplan uses the larger figure, and the outline is fixed from the measured cell area at
+RTL freeze.
+
+The macros are turned by 90 degrees, 416.54 um wide and 683.1 um tall, so that the write port's data edge faces west and the read port's data
+edge faces east, along the data flow. Four stand along the north edge (``u_vec0``, ``u_vec1``, ``u_dc0``, ``u_dc1`` from west to east) and
+three along the south edge (``u_dc2``, ``u_bp0``, ``u_bp1``), the south row mirrored so that in both rows the read port's side edge faces the
+middle band. Four macros take 1,666 um of a row, which leaves about 1,180 um at the smallest outline for five channels of about 200 um: one
+west of each macro for its write registers, which also hold the read capture registers of the macro to the west. A margin of at least 25 um,
+free of cells, runs between the macros and the core edge, because every macro edge carries pins.
+
+The middle band, at least 340 um tall, holds the data flow from west to east: the decoder at the input pins, the data-cost and
+transition-cost units, the ACS as one compact group, and the traceback beside the backpointer memories. The south row's east end, about
+900 um wide, holds the label path, the FIFO and the vector-clock domain beside the output pins. Inputs lie on the west edge and the label
+pins on the east edge, both beside the middle band, and the scan pins on the south edge.
+
+The supply pins are met4 straps that the top level joins on met5. Routing uses met1 to met4.
