@@ -55,7 +55,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=config",
+      "+test=backpressure",
+      "+test=extreme",
+      "+test=core_reset",
+      "+test=vector_reset",
+      "+test=resets",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",
