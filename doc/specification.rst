@@ -97,8 +97,10 @@ For column j with state s_j = 3c + k:
 - confidence min(63, max(0, min over s != s_j of D_j(s) - D_j(s_j))), the margin of the chosen state's data cost below the best other
   state's data cost of the same block.
 
-The confidence takes D from the SRAM for columns 0 to 238 and from the traceback start register for column 239. Both hold the exact 9-bit
-values, so they agree.
+The hardware computes the same confidence from a ranking of the nine costs. If s_j is not the lowest-cost state (ties to the lower
+index), another state costs no more than it and the confidence is 0. Otherwise it is min(63, second-lowest cost - lowest cost). Columns
+0 to 238 rank the costs read back from the SRAM, and column 239 ranks D_239 as the start register is loaded. Both rank the exact 9-bit
+values, so the two paths agree.
 
 Pipeline
 --------
@@ -124,15 +126,20 @@ The block takes a beat every core cycle and a block every two. Counted from edge
    * - 8
      - second minimum: s_239; the traceback start register of the row's bank is loaded
    * - 9
-     - label register of column 239
+     - label register of column 239, from the ranking of D_239 and s_239
    * - 10
      - FIFO write of column 239: the write pointer that covers it is registered
 
 The survivors M_j registered at edge 6 enter the update of block j+1 at its cycle A, exactly two cycles later, which matches the input rate.
 The loop M -> add -> compare -> select -> M spans cycles A and B and can't be pipelined further, so the ACS is built as one compact group with
 log-depth adders and comparators. Backpointers, data costs and vectors of column j are written into the SRAMs of the row's bank as they are
-produced. The traceback of a row reads columns 238 down to 0 at one column per core cycle while the FIFO has room, and takes column 239 from
-the start register. An assertion in the RTL checks the 11-cycle latency bound of the interface document, and another checks that the survivor
+produced. The traceback of a row takes column 239 from the start register and reads columns 238 down to 0 at one column per core cycle while the
+FIFO has room. A column read from the SRAM is captured one edge after its read, ranked at the next edge and registered as a label at
+the one after, so its FIFO write follows its read by four cycles, while the state steps one column per cycle (s_j-1 = BP_j(s_j) from
+the captured word). A read is issued only when the FIFO has room for every label already in flight. The room rule uses the FIFO level
+registered one cycle earlier plus that cycle's write, which is never below the true level, so the synchronized read pointer ends in a
+register. The ranker is shared between the two paths, so the traceback skips one read in the cycle where a row's last block is loaded
+into its start register. An assertion in the RTL checks the 11-cycle latency bound of the interface document, and another checks that the survivor
 update of each block uses the survivors registered two cycles before it at full rate.
 
 Configuration follows the rows: when the row's first data beat is taken, the shadow registers are copied into a row set, and a row-start
