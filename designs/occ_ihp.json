@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=vector_reset",
       "+test=resets",
-      "+test=latency"
+      "+test=latency",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

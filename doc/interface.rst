@@ -287,7 +287,7 @@ Both resets are active low and are asserted asynchronously. Hold each low for at
 That covers the two-stage reset synchronizers of both domains, which release each domain at its own clock, and the two-stage crossing
 synchronizers, which the reset clears at once on both sides. The registers themselves need no clock to reset. No port takes a transfer while
 the logic behind it is in reset: ``in_ready`` is low while the core domain is in reset and for two core edges after ``rst_n`` rises, and
-``lbl_valid`` is low while the vector domain is in reset. The SRAM contents are not reset and are never read before they are written.
+``lbl_valid`` is low while the vector domain is in reset. After a vector reset ``lbl_data`` reads zero until the first label is offered. The SRAM contents are not reset and are never read before they are written.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +315,6 @@ Test mode
 ---------
 
 With ``scan_mode`` high, the reset synchronizers are bypassed and every asynchronous reset comes from ``rst_n`` or ``vrst_n`` directly, so
-that a scan pattern is never cleared by a synchronizer. With ``scan_en`` high every clock gate is open and each chain shifts one bit at each
+that a scan pattern is never cleared by a synchronizer. A reset then takes effect and ends with its pin, so ``in_ready`` can rise at the first ``clk`` edge after ``rst_n`` rises. With ``scan_en`` high every clock gate is open and each chain shifts one bit at each
 rising edge of its clock. Chains 0 to 6 run on ``clk`` and chain 7 on ``vclk``, with no chain changing clock. The chains are stitched during
 layout and are described in the specification.

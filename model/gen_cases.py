@@ -158,7 +158,17 @@ BOUNDARY_WRITES = [
     ([("W_SMOOTH", 255), ("CLAMP", 255), ("PEN_1_0", 250)], [("W_SMOOTH", 0), ("PEN_0_1", 255)]),
     ([("PEN_0_2", 0), ("PEN_2_0", 0), ("PEN_1_1", 200)], [("PEN_1_1", 0), ("W_PREV", 40)]),
     ([("W_PREV", 255), ("W_DEF", 0)], [("CLAMP", 0), ("BIAS_NORMAL", 120)]),
+    ([], [("W_PREV", 255), ("PEN_1_0", 200)]),
+    ([], [("W_BIL", 255), ("BIAS_NORMAL", 200)]),
+    ([], [("W_DEF", 250)]),
 ]
+
+# Fields moved far between the two beats of a row's last block, for a next row that follows directly
+LAST_BLOCK_WRITES = {
+    5: ["W_SMOOTH", "PEN_2_1", "W_NEXT"],
+    6: ["CLAMP", "W_SMOOTH", "W_BIL"],
+    7: ["W_SMOOTH", "PEN_1_2", "W_DEF"],
+}
 
 
 def random_write(generator):
@@ -173,23 +183,29 @@ def random_write(generator):
 
 
 def build_config(generator):
-    """Six back-to-back rows with configuration beats between blocks, between a block's two beats and on both
-    sides of every row's first data beat, covering every register, unknown addresses and repeated writes."""
+    """Nine back-to-back rows with configuration beats between blocks and between a block's two beats. The first
+    six rows have writes on both sides of their first data beat. The last three follow the previous row's last beat
+    directly, after writes inside that row's last block, so a row-start load that runs early takes the next row's
+    setting. Every register, unknown addresses and repeated writes are covered."""
     beats = Beats(generator)
     scene = Beats(generator)
+    rows = len(BOUNDARY_WRITES)
     scene_rows(generator, 6, scene)
+    scene_rows(Generator(7), rows - 6, scene)
     data = [item[1] for item in scene.items]
-    for row in range(6):
+    for row in range(rows):
         for column in range(COLUMNS):
             index = 2 * (row * COLUMNS + column)
             before, after = BOUNDARY_WRITES[row]
             if column == 0:
                 # Move one bias far on each side of the first data beat, so that a late or early cut-off shows
                 biases = ["BIAS_NORMAL", "BIAS_COVERED", "BIAS_UNCOVERED"]
-                before = before + [(biases[row % 3], (beats.registers[biases[row % 3]] + 128) % 256)]
+                if before:
+                    before = before + [(biases[row % 3], (beats.registers[biases[row % 3]] + 128) % 256)]
                 for name, value in before:
                     beats.config(name, value)
                 after = after + [(biases[(row + 1) % 3], (beats.registers[biases[(row + 1) % 3]] + 128) % 256)]
+                settings = dict(beats.registers)
             elif generator.chance(1, 10):
                 beats.config(*random_write(generator))
             elif generator.chance(1, 40):
@@ -201,6 +217,7 @@ def build_config(generator):
                 between = [random_write(generator)]
             if column == COLUMNS - 1:
                 between = [random_write(generator), random_write(generator)]
+                between += [(name, (settings[name] + 128) % 256) for name in LAST_BLOCK_WRITES.get(row, [])]
             beats.items.append((False, data[index]))
             for name, value in between:
                 beats.config(name, value)
@@ -213,15 +230,19 @@ def sharpen_row_ends(generator, items):
     # Redraw each row's last block until it shows the next row's setting leaking into it
     positions = [index for index, (is_config, _) in enumerate(items) if not is_config]
     stream = model.run_stream(items)
+    direct = direct_boundaries(items)
     for row, (current, following) in enumerate(zip(stream.rows, stream.rows[1:])):
         last = 2 * (row * COLUMNS + COLUMNS - 1)
         for _ in range(500):
-            if not blind_groups(current, following):
+            if not blind_groups(current, following, row + 1 in direct):
                 break
             previous = current.blocks[-1]
-            vectors = [make_vector(generator.between(-90, 90), generator.between(-20, 20)) for _ in range(3)]
+            reach = (250, 60) if row + 1 in direct else (90, 20)
+            vectors = [make_vector(generator.between(-reach[0], reach[0]), generator.between(-reach[1], reach[1]))
+                       for _ in range(3)]
             error = generator.between(5, 60)
-            errors = [clip(error + generator.between(-4, 4), 0, 255) for _ in range(9)]
+            spread = 60 if row + 1 in direct else 4
+            errors = [clip(error + generator.between(-spread, spread), 0, 255) for _ in range(9)]
             block = Block(vectors, previous.hits_forward, previous.hits_backward, errors[0:3], errors[3:6], errors[6:9])
             beat0, beat1 = model.encode_block(block)
             items[positions[last]] = (False, beat0)
@@ -229,13 +250,36 @@ def sharpen_row_ends(generator, items):
             current = model.classify_row(current.blocks[:-1] + [block], current.settings)
 
 
-def blind_groups(current, following):
+PENALTY_FIELDS = tuple(name for name in model.TRANSITION_FIELDS if name.startswith("PEN"))
+
+
+def blind_groups(current, following, direct=False):
+    # Check each row-start copy of the datapath alone where the next row follows directly
+    groups = [model.DATA_COST_FIELDS, model.TRANSITION_FIELDS]
+    if direct:
+        groups = [model.DATA_COST_FIELDS, ("CLAMP",), ("W_SMOOTH",) + PENALTY_FIELDS]
     blind = []
-    for fields in (model.DATA_COST_FIELDS, model.TRANSITION_FIELDS):
+    for fields in groups:
         if any(current.settings[name] != following.settings[name] for name in fields):
             if row_settings_mixed(current, following.settings, fields) == current.labels:
                 blind.append(fields[0])
     return blind
+
+
+def first_data_beats(items):
+    firsts = []
+    count = 0
+    for index, (is_config, _) in enumerate(items):
+        if not is_config:
+            if count % (2 * COLUMNS) == 0:
+                firsts.append(index)
+            count += 1
+    return firsts
+
+
+def direct_boundaries(items):
+    # Rows whose first data beat follows the previous row's last data beat with nothing between
+    return {row for row, index in enumerate(first_data_beats(items)) if row > 0 and not items[index - 1][0]}
 
 
 def extreme_block(generator, pattern, column):
@@ -326,12 +370,37 @@ def build_extreme(generator):
     return beats.items
 
 
+# Register range of each random row; the narrow ones bring the survivors within a few units of each other
+RANDOM_SCALES = [255, 31, 7, 255, 3, 63, 15, 1, 255, 7, 31, 3]
+
+
+def random_block(generator):
+    def draw(count, limit):
+        return [generator.below(limit) for _ in range(count)]
+
+    return Block(draw(3, 1 << 16), draw(3, 16), draw(3, 16), draw(3, 256), draw(3, 256), draw(3, 256))
+
+
+def build_random(generator):
+    """Twelve rows of uniformly random vectors, errors and hits. Every register is rewritten at random before each
+    row, within a range that changes from row to row, so that the survivor compares see both wide and narrow
+    differences."""
+    beats = Beats(generator)
+    for scale in RANDOM_SCALES:
+        for name in sorted(ADDRESSES):
+            beats.config(name, generator.below(scale + 1))
+        for _ in range(COLUMNS):
+            beats.block(random_block(generator))
+    return beats.items
+
+
 CASES = {
     "workload": (build_workload, 1),
     "config": (build_config, 2),
     "extreme": (build_extreme, 3),
     "rows3": (build_rows3, 4),
     "rows12": (build_rows12, 5),
+    "random": (build_random, 6),
 }
 
 
@@ -342,7 +411,7 @@ def row_settings_mixed(row, later_settings, fields):
     mixed = dict(row.settings)
     mixed.update({name: later_settings[name] for name in fields})
     costs, transitions = model.row_costs(row.blocks, row.settings)
-    if fields == model.DATA_COST_FIELDS:
+    if set(fields) <= set(model.DATA_COST_FIELDS):
         costs[-1] = model.data_costs(row.blocks[-1], mixed)
     else:
         transitions[-1] = model.transition_costs(row.blocks[-2], row.blocks[-1], mixed)
@@ -352,13 +421,8 @@ def row_settings_mixed(row, later_settings, fields):
 
 def check_config(beats, stream):
     problems = []
-    first_beats = []
-    data_count = 0
-    for index, (is_config, _) in enumerate(beats):
-        if not is_config:
-            if data_count % (2 * COLUMNS) == 0:
-                first_beats.append(index)
-            data_count += 1
+    first_beats = first_data_beats(beats)
+    direct = direct_boundaries(beats)
 
     # Every register, unknown addresses and repeated writes
     addresses = [data & 0xFF for is_config, data in beats if is_config]
@@ -381,15 +445,26 @@ def check_config(beats, stream):
             after += 1
         moved_late = beats[: before + 1] + [beats[index]] + beats[before + 1 : index] + beats[index + 1 :]
         moved_early = beats[:index] + beats[index + 1 : after] + [beats[index]] + beats[after:]
-        if model.run_stream(moved_late).labels == stream.labels:
+        if row not in direct and model.run_stream(moved_late).labels == stream.labels:
             problems.append(f"row {row}: writes before the first data beat change no label")
         if model.run_stream(moved_early).labels == stream.labels:
             problems.append(f"row {row}: writes after the first data beat change no label")
 
     # A last column that took the next row's setting must change the labels
     for row, (current, following) in enumerate(zip(stream.rows, stream.rows[1:])):
-        for group in blind_groups(current, following):
+        for group in blind_groups(current, following, row + 1 in direct):
             problems.append(f"row {row}: column {COLUMNS - 1} is blind to the next row's {group} group")
+
+    # Direct boundaries after a change of every row-start copy
+    def changes(row, fields):
+        return any(stream.rows[row - 1].settings[name] != stream.rows[row].settings[name] for name in fields)
+
+    smooth = [row for row in direct if changes(row, ("W_SMOOTH",))]
+    clamp = [row for row in direct if changes(row, ("CLAMP",))]
+    print(f"    rows {', '.join(str(row) for row in sorted(direct))} follow their previous row directly, "
+          f"{len(smooth)} after a change of W_SMOOTH and {len(clamp)} after a change of CLAMP")
+    if len(smooth) < 2 or not clamp or not all(changes(row, model.DATA_COST_FIELDS) for row in direct):
+        problems.append("too few rows follow their previous row directly after a change of the row-start copies")
     return problems
 
 
@@ -431,7 +506,96 @@ def check_extreme(beats, stream):
     return problems
 
 
-CHECKS = {"config": check_config, "extreme": check_extreme}
+SURVIVOR_WIDTH = 14
+SURVIVOR_MASK = (1 << SURVIVOR_WIDTH) - 1
+PAIRS = ((1, 0), (2, 0), (2, 1))
+
+
+def less(lhs, rhs):
+    return ((lhs - rhs) & SURVIVOR_MASK) >> (SURVIVOR_WIDTH - 1)
+
+
+def less_with_carry(lhs, rhs, position, value):
+    # Sign of lhs - rhs with the carry out of one bit of lhs + ~rhs + 1 forced; None if it already has that value
+    low = (1 << (position + 1)) - 1
+    carry = ((lhs & low) + (~rhs & low) + 1) >> (position + 1)
+    if carry == value:
+        return None
+    return less((lhs + (value - carry) * (low + 1)) & SURVIVOR_MASK, rhs)
+
+
+def min3_index(costs, fault=None):
+    results = [less(costs[a], costs[b]) for a, b in PAIRS]
+    if fault is not None:
+        pair, position, value = fault
+        forced = less_with_carry(costs[PAIRS[pair][0]], costs[PAIRS[pair][1]], position, value)
+        if forced is not None:
+            results[pair] = forced
+    if results[1] and results[2]:
+        return 2
+    return 1 if results[0] else 0
+
+
+def predecessor(sums, level=None, fault=None):
+    # Three group minima, then the minimum of the winners, as the ACS builds it
+    winners = [3 * group + min3_index(sums[3 * group : 3 * group + 3], fault if level == group else None)
+               for group in range(3)]
+    return winners[min3_index([sums[winner] for winner in winners], fault if level == 3 else None)]
+
+
+def compare_faults(stream):
+    """Return the carry faults (state, min3, pair, bit, value) that flip some compare, and those that change the
+    predecessor of a state on the traced path."""
+    flipped = set()
+    traced = set()
+    faults = [(pair, position, value) for pair in range(3) for position in range(SURVIVOR_WIDTH - 1) for value in (0, 1)]
+    for row in stream.rows:
+        costs, transitions = model.row_costs(row.blocks, row.settings)
+        survivors = [0] * model.STATES
+        for column in range(1, COLUMNS):
+            updated = []
+            for state in range(model.STATES):
+                sums = [(survivors[p] + costs[column - 1][p] + transitions[column][p][state]) & SURVIVOR_MASK
+                        for p in range(model.STATES)]
+                best = predecessor(sums)
+                winners = [3 * group + min3_index(sums[3 * group : 3 * group + 3]) for group in range(3)]
+                inputs = [sums[0:3], sums[3:6], sums[6:9], [sums[winner] for winner in winners]]
+                for level, operands in enumerate(inputs):
+                    for pair, position, value in faults:
+                        key = (state, level, pair, position, value)
+                        lhs, rhs = operands[PAIRS[pair][0]], operands[PAIRS[pair][1]]
+                        forced = less_with_carry(lhs, rhs, position, value)
+                        if forced is None or forced == less(lhs, rhs):
+                            continue
+                        flipped.add(key)
+                        if state == row.states[column] and key not in traced:
+                            if predecessor(sums, level, (pair, position, value)) != best:
+                                traced.add(key)
+                updated.append(sums[best])
+            survivors = updated
+    return flipped, traced
+
+
+def check_random(beats, stream):
+    problems = []
+    settings = [row.settings for row in stream.rows]
+    weights = {row[name] for row in settings for name in ("W_BIL", "W_PREV", "W_NEXT", "W_DEF", "W_SMOOTH")}
+    if max(weights) < 128:
+        problems.append("random case has no weight of 128 or more")
+
+    # Each carry of every survivor compare, forced either way, must flip the compare at least once
+    total = model.STATES * 4 * len(PAIRS) * (SURVIVOR_WIDTH - 1) * 2
+    flipped, traced = compare_faults(stream)
+    print(f"    {len(flipped)} of {total} forced carries flip a survivor compare, "
+          f"{len(traced)} change a predecessor on the traced path", flush=True)
+    if len(flipped) < total:
+        problems.append(f"random case leaves {total - len(flipped)} forced carries of the survivor compares unseen")
+    if len(traced) < 0.8 * total:
+        problems.append("random case changes a traced predecessor for fewer than 80 % of the forced carries")
+    return problems
+
+
+CHECKS = {"config": check_config, "extreme": check_extreme, "random": check_random}
 
 
 # Output

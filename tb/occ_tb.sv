@@ -40,6 +40,7 @@ module occ_tb;
   logic lbl_valid;
   logic lbl_ready = 1'b0;
   logic [31:0] lbl_data;
+  logic scan_mode = 1'b0;
   logic [7:0] scan_out;
 
   occ dut (
@@ -55,7 +56,7 @@ module occ_tb;
     .lbl_ready(lbl_ready),
     .lbl_data(lbl_data),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -111,6 +112,7 @@ module occ_tb;
   int rows_dropped = 0;
   int vector_resets_unseen = 0;
   realtime vrst_release_time = 0;
+  bit label_cleared = 1'b0;
   bit held_pending = 1'b0;
   logic [31:0] held_data;
   bit hold_active = 1'b0;
@@ -359,8 +361,10 @@ module occ_tb;
     if (armed) begin
       if (!rst_n && in_ready)
         fail("in_ready high during the core reset");
-      if (rst_n && core_edges_since_release < 2 && in_ready)
+      if (!scan_mode && rst_n && core_edges_since_release < 2 && in_ready)
         fail($sformatf("in_ready high at edge %0d after the core reset release", core_edges_since_release + 1));
+      if (scan_mode && rst_n && core_edges_since_release == 1 && !in_ready)
+        fail("in_ready low at the second edge after the core reset release in test mode");
       if ($isunknown(in_ready))
         fail("in_ready unknown after reset");
       if (expect_take && in_valid && !in_ready)
@@ -495,8 +499,10 @@ module occ_tb;
     if (armed) begin
       if (!vrst_n && lbl_valid)
         fail("lbl_valid high during the vector reset");
-      if (vrst_n && vector_edges_since_release < 2 && lbl_valid)
+      if (!scan_mode && vrst_n && vector_edges_since_release < 2 && lbl_valid)
         fail($sformatf("lbl_valid high at edge %0d after the vector reset release", vector_edges_since_release + 1));
+      if (label_cleared && !lbl_valid && lbl_data !== 32'd0)
+        fail($sformatf("lbl_data %08h before the first label after the vector reset", lbl_data));
       if ($isunknown(lbl_valid) || (lbl_valid && $isunknown(lbl_data)))
         fail("label output unknown after reset");
       if (hold_active && !(lbl_valid && lbl_data == hold_data))
@@ -504,6 +510,8 @@ module occ_tb;
     end
     if (vrst_n && vector_edges_since_release < 1000)
       vector_edges_since_release++;
+    if (lbl_valid)
+      label_cleared = 1'b0;
 
     // Record the transfer
     if (lbl_valid && !hold_active)
@@ -553,9 +561,12 @@ module occ_tb;
       fail("in_ready still high after the core reset was asserted");
     if (armed && vector && lbl_valid)
       fail("lbl_valid still high after the vector reset was asserted");
+    if (armed && vector && lbl_data !== 32'd0)
+      fail($sformatf("lbl_data %08h after the vector reset was asserted", lbl_data));
 
     // A label already offered survives a core reset alone
     if (vector) begin
+      label_cleared = 1'b1;
       held_pending = 1'b0;
       hold_active = 1'b0;
       skip_ok = 1'b1;
@@ -698,10 +709,12 @@ module occ_tb;
     finish_run();
   endtask
 
-  task automatic test_single(input string name);
+  task automatic test_single(input string name, input string next_name = "");
     power_up();
     lat_check = 1'b1;
     append_case(name, 0);
+    if (next_name != "")
+      append_case(next_name, 0);
     wait_drained();
     finish_run();
   endtask
@@ -965,6 +978,28 @@ module occ_tb;
     finish_run();
   endtask
 
+  // Test mode with the chains idle: resets bypass their synchronizers, traffic is unchanged
+  task automatic test_scan_mode();
+    scan_mode = 1'b1;
+    power_up();
+    repeat (2) @(posedge clk);
+    #(DRIVE_NS);
+    note("in_ready high one edge after the release");
+    append_case("rows3", 0);
+
+    // Vector reset while the first row's labels leave
+    wait_labels(100);
+    reset_pulse(1'b0, 1'b1, $realtime + 20.0, "", 0);
+
+    // Core reset in mid-row, then an access in the first cycle after in_ready rises
+    wait_rows_taken(2);
+    #(2000.0);
+    restart_after_ready = 1'b1;
+    reset_pulse(1'b1, 1'b0, $realtime, "rows3", 0);
+    wait_rows_taken(stream_rows);
+    finish_run();
+  endtask
+
   // Main
   initial begin : main
     int period_ps;
@@ -996,11 +1031,12 @@ module occ_tb;
       "stalls": test_stalls();
       "config": test_single("config");
       "backpressure": test_backpressure();
-      "extreme": test_single("extreme");
+      "extreme": test_single("extreme", "random");
       "core_reset": test_core_reset();
       "vector_reset": test_vector_reset();
       "resets": test_resets();
       "latency": test_latency();
+      "scan_mode": test_scan_mode();
       default: fail({"unknown test ", test_name});
     endcase
   end
