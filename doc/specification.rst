@@ -116,9 +116,11 @@ The block takes a beat every core cycle and a block every two. Counted from edge
    * - 1
      - input register: beat 1 of block j, with beat 0 held from the edge before
    * - 2, 3
-     - data cost D_j (products in the first cycle, sums and saturation in the second); transition cost T_j in parallel
+     - data cost D_j (products in the first cycle, sums and saturation in the second); in parallel the clamped distances and their nine
+       weighted products min(dist, CLAMP) (x) W_SMOOTH
    * - 4
-     - X_j+1 is formed from D_j as soon as T_j+1 exists; for block j itself X_j = D_j-1 + T_j
+     - X_j = D_j-1 + weighted product + PEN, with one carry-save step and one adder, so the class penalty joins the transition cost
+       here
    * - 5, 6
      - ACS cycle A (81 sums and the first three-way minima) and cycle B (second minima, survivors M_j, backpointers BP_j)
    * - 7

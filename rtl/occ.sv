@@ -79,7 +79,7 @@ module occ (
   logic         t_valid;
   logic         t_first;
   // verilator lint_on UNUSEDSIGNAL
-  logic [728:0] t_cost;
+  logic [71:0]  t_product;
   logic         tc_busy;
   logic         bp_valid;
   logic         bp_first;
@@ -304,10 +304,9 @@ module occ (
     .blk_vec     (blk_vec),
     .rs_w_smooth (rs_w_smooth),
     .rs_clamp    (rs_clamp),
-    .rs_pen      (rs_pen),
     .t_valid     (t_valid),
     .t_first     (t_first),
-    .t_cost      (t_cost),
+    .t_product   (t_product),
     .busy        (tc_busy)
   );
 
@@ -318,7 +317,8 @@ module occ (
     .in_first  (d_first),
     .in_last   (d_last),
     .d_cost    (d_cost),
-    .t_cost    (t_cost),
+    .t_product (t_product),
+    .rs_pen    (rs_pen),
     .bp_valid  (bp_valid),
     .bp_first  (bp_first),
     .bp_last   (bp_last),

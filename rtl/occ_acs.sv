@@ -7,7 +7,8 @@ module occ_acs (
   input  logic         in_first,
   input  logic         in_last,
   input  logic [80:0]  d_cost,
-  input  logic [728:0] t_cost,
+  input  logic [71:0]  t_product,
+  input  logic [71:0]  rs_pen,
   output logic         bp_valid,
   output logic         bp_first,
   output logic         bp_last,
@@ -42,6 +43,7 @@ module occ_acs (
   endfunction
 
   logic [8:0]       prev_cost [9];
+  logic [71:0]      row_pen;
   logic [9:0]       branch_cost [9][9];
   logic             x_valid;
   logic             x_first;
@@ -96,13 +98,37 @@ module occ_acs (
     end
   end
 
+  // Hold the row's penalties
+  // They load as the row-start marker leaves this stage, so the first block's own sums, which are never used, may
+  // still see the previous row's copy.
+  always_ff @(posedge clk) begin
+    if (in_valid & in_first) begin
+      row_pen <= rs_pen;
+    end
+  end
+
   // Load stage registers at every edge
   // Their contents are read only in the cycle after a valid flag loads them, and plain flops keep the loop fast.
+  // The three terms meet in a carry-save step, so the stage holds a single carry-propagate add. The sum is at
+  // most 511 + 254 + 255 and needs no saturation.
   always_ff @(posedge clk) begin
-    for (int from = 0; from < 9; from++) begin
-      branch_cost[0][from] <= 10'(prev_cost[from]) + (final_pending ? 10'd0 : 10'(t_cost[9*from +: 9]));
-      for (int to = 1; to < 9; to++) begin
-        branch_cost[to][from] <= 10'(prev_cost[from]) + 10'(t_cost[9*(9*to+from) +: 9]);
+    for (int to = 0; to < 9; to++) begin
+      for (int from = 0; from < 9; from++) begin
+        logic [9:0] cost;
+        logic [9:0] weighted;
+        logic [9:0] penalty;
+        logic [9:0] partial_sum;
+        logic [9:0] partial_carry;
+        cost = 10'(prev_cost[from]);
+        weighted = 10'(t_product[8*(3*(from/3)+to/3) +: 8]);
+        penalty = 10'(row_pen[8*(3*(from%3)+to%3) +: 8]);
+        if (to == 0 && final_pending) begin
+          weighted = 10'd0;
+          penalty = 10'd0;
+        end
+        partial_sum = cost ^ weighted ^ penalty;
+        partial_carry = ((cost & weighted) | (cost & penalty) | (weighted & penalty)) << 1;
+        branch_cost[to][from] <= partial_sum + partial_carry;
       end
     end
   end

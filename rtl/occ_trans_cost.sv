@@ -8,17 +8,15 @@ module occ_trans_cost (
   input  logic [47:0]  blk_vec,
   input  logic [7:0]   rs_w_smooth,
   input  logic [7:0]   rs_clamp,
-  input  logic [71:0]  rs_pen,
   output logic         t_valid,
   output logic         t_first,
-  output logic [728:0] t_cost,
+  output logic [71:0]  t_product,
   output logic         busy
 );
 
   logic [47:0] prev_vec;
   logic [7:0]  row_clamp;
   logic [7:0]  row_w_smooth;
-  logic [71:0] row_pen;
 
   logic [9:0]  delta_x [3][3];
   logic [7:0]  delta_y [3][3];
@@ -90,11 +88,10 @@ module occ_trans_cost (
     s_clamped <= clamped;
   end
 
-  // Hold the row's weight and penalties
+  // Hold the row's weight
   always_ff @(posedge clk) begin
     if (s_valid & s_first) begin
       row_w_smooth <= rs_w_smooth;
-      row_pen <= rs_pen;
     end
   end
 
@@ -109,12 +106,11 @@ module occ_trans_cost (
     end
   end
 
-  // Add the class penalties
-  // The sum is at most 254 + 255, so it needs no saturation.
+  // Register the weighted distances, pair (c', c) at bits 8*(3c'+c)+7 : 8*(3c'+c)
   always_ff @(posedge clk) begin
-    for (int from = 0; from < 9; from++) begin
-      for (int to = 0; to < 9; to++) begin
-        t_cost[9*(9*to+from) +: 9] <= 9'(product[from/3][to/3]) + 9'(row_pen[8*(3*(from%3)+to%3) +: 8]);
+    for (int from = 0; from < 3; from++) begin
+      for (int to = 0; to < 3; to++) begin
+        t_product[8*(3*from+to) +: 8] <= product[from][to];
       end
     end
   end
