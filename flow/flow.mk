@@ -1,0 +1,95 @@
+# Flow targets, sky130hd and the IHP reference
+
+OCC_BUILD ?= build/occ
+OCC_IHP_BUILD ?= build/occ_ihp
+OPENROAD ?= openroad -exit -no_init
+YOSYS ?= yosys
+STA ?= sta -no_init -exit
+
+occ_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+OCC_RTL := $(call occ_rtl,designs/occ.json)
+OCC_IHP_RTL := $(call occ_rtl,designs/occ_ihp.json)
+OCC_SDC := constraints/occ_func.sdc constraints/occ_shift.sdc constraints/occ_sky130.sdc
+
+# Run one stage into its log, then print the stage's own progress lines
+# $(1) log file, $(2) command
+define run_stage
+	@mkdir -p $(dir $(1))
+	@echo "flow: $(notdir $(basename $(1)))"
+	@start=$$(date +%s); $(2) > $(1) 2>&1; status=$$?; \
+	  grep -E '^[a-z_]+: |ERROR|PSM-00(38|40)|\[WARNING (PDN|DPL|GPL|RSZ)' $(1); \
+	  echo "flow: $(notdir $(basename $(1))) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  exit $$status
+endef
+
+# Rebuild a stage only when the content of its inputs changes
+# $(1) stamp file, $(2) inputs
+define input_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan ihp-synth FORCE
+FORCE:
+
+synth: $(OCC_BUILD)/1_synth.v
+floorplan: $(OCC_BUILD)/2_floorplan.odb
+pdn: $(OCC_BUILD)/3_pdn.odb
+place: $(OCC_BUILD)/4_5_place.odb
+ihp-synth: $(OCC_IHP_BUILD)/2_sta.rpt
+
+# Synthesis
+$(OCC_BUILD)/synth.inputs: FORCE
+	$(call input_stamp,$@,flow/synth.tcl flow/abc_delay.script designs/occ.json $(OCC_RTL))
+
+$(OCC_BUILD)/1_synth.v: $(OCC_BUILD)/synth.inputs
+	$(call run_stage,$(OCC_BUILD)/1_synth.log,OUT_DIR=$(OCC_BUILD) $(YOSYS) -c flow/synth.tcl)
+
+# Floorplan, with the run-time SRAM views
+$(OCC_BUILD)/floorplan.inputs: FORCE
+	$(call input_stamp,$@,flow/floorplan.tcl flow/setup.tcl flow/sram_views.py $(OCC_SDC))
+
+$(OCC_BUILD)/2_floorplan.odb: $(OCC_BUILD)/1_synth.v $(OCC_BUILD)/floorplan.inputs
+	@python3 flow/sram_views.py $(OCC_BUILD)/sram
+	$(call run_stage,$(OCC_BUILD)/2_floorplan.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/floorplan.tcl)
+
+# Power grid
+$(OCC_BUILD)/pdn.inputs: FORCE
+	$(call input_stamp,$@,flow/pdn.tcl flow/setup.tcl)
+
+$(OCC_BUILD)/3_pdn.odb: $(OCC_BUILD)/2_floorplan.odb $(OCC_BUILD)/pdn.inputs
+	$(call run_stage,$(OCC_BUILD)/3_pdn.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/pdn.tcl)
+
+# Placement: scan swap, global placement, chains, repair, legalization
+$(OCC_BUILD)/place.inputs: FORCE
+	$(call input_stamp,$@,flow/scan_swap.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl flow/setup.tcl $(OCC_SDC))
+
+$(OCC_BUILD)/4_1_scan.odb: $(OCC_BUILD)/3_pdn.odb $(OCC_BUILD)/place.inputs
+	$(call run_stage,$(OCC_BUILD)/4_1_scan.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/scan_swap.tcl)
+
+$(OCC_BUILD)/4_2_gpl.odb: $(OCC_BUILD)/4_1_scan.odb
+	$(call run_stage,$(OCC_BUILD)/4_2_gpl.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/global_place.tcl)
+
+$(OCC_BUILD)/4_3_stitch.odb: $(OCC_BUILD)/4_2_gpl.odb
+	$(call run_stage,$(OCC_BUILD)/4_3_stitch.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/scan_stitch.tcl)
+
+$(OCC_BUILD)/4_4_resize.odb: $(OCC_BUILD)/4_3_stitch.odb
+	$(call run_stage,$(OCC_BUILD)/4_4_resize.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/resize.tcl)
+
+$(OCC_BUILD)/4_5_place.odb: $(OCC_BUILD)/4_4_resize.odb
+	$(call run_stage,$(OCC_BUILD)/4_5_place.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/detail_place.tcl)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(OCC_BUILD)/4_5_place.odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# IHP reference synthesis and pre-layout timing
+$(OCC_IHP_BUILD)/synth.inputs: FORCE
+	$(call input_stamp,$@,flow/ihp_synth.tcl designs/occ_ihp.json $(OCC_IHP_RTL))
+
+$(OCC_IHP_BUILD)/1_synth.v: $(OCC_IHP_BUILD)/synth.inputs
+	$(call run_stage,$(OCC_IHP_BUILD)/1_synth.log,IHP_OUT_DIR=$(OCC_IHP_BUILD) $(YOSYS) -c flow/ihp_synth.tcl)
+
+$(OCC_IHP_BUILD)/2_sta.rpt: $(OCC_IHP_BUILD)/1_synth.v flow/ihp_sta.tcl constraints/occ_func.sdc constraints/occ_ihp.sdc constraints/occ_ihp_func.sdc
+	$(call run_stage,$(OCC_IHP_BUILD)/2_sta.log,IHP_OUT_DIR=$(OCC_IHP_BUILD) $(STA) flow/ihp_sta.tcl)
