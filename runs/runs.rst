@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, with the RTL and scripts of the commit named. Slack is at the slow corner (ss,
+1.60 V, 100 C) with 5% OCV, 10% on the SRAMs and 0.4 ns setup uncertainty. Placement runs use ideal clocks and estimated wires, so
+hold, overflow and DRC are judged only from the clock tree on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS clk (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um²)
+     - Record
+   * - P1
+     - 9e71866
+     - placement
+     - -13.759
+     - -113.8
+     - not judged
+     - not routed
+     - not routed
+     - 296,295 (synthesis)
+     - ``p1_traceback.rst``
+   * - P2
+     - between 9e71866 and 343ad04
+     - placement
+     - -2.167
+     - -224.4
+     - not judged
+     - not routed
+     - not routed
+     - not recorded
+     - ``p2_transition_cost.rst``
+   * - P3
+     - a61a8e2
+     - placement
+     - +0.919
+     - 0
+     - not judged
+     - 0 (trial global route)
+     - not routed
+     - 45.8% utilization
+     - ``p3_placed.rst``
+
+Synthesis counts
+----------------
+
+The first synthesis of the full design (``flow/synth.tcl``, sky130hd, W = 14) counted 34,850 cells. The count of the present RTL,
+after the timing fixes of P1 and P2, is 34,799 cells on sky130hd and 33,318 on IHP SG13G2.
+
+.. list-table:: Cells per unit, W = 14, present RTL
+   :header-rows: 1
+
+   * - Unit
+     - sky130hd
+     - IHP SG13G2
+   * - ``occ_acs`` (with ``occ_min3``)
+     - 17,928
+     - 17,927
+   * - ``occ_data_cost`` (with ``occ_booth_mult``)
+     - 5,024
+     - 4,277
+   * - ``occ_trans_cost`` (with ``occ_booth_mult``)
+     - 4,919
+     - 4,513
+   * - ``occ_traceback``
+     - 3,130
+     - 2,451
+   * - ``occ_label_fifo`` and ``occ_label_out``
+     - 1,809
+     - 2,125
+   * - ``occ_config``, ``occ_decoder``, ``occ_row_ctrl``
+     - 1,736
+     - 1,786
+   * - seven ``occ_sram_512x32`` wrappers and the top
+     - 314
+     - 300
+   * - total
+     - 34,799
+     - 33,318
+
+The survivor width only changes the ACS. Module-level synthesis of ``occ_acs`` gave 12,598, 14,401 and 15,663 cells at W = 12, 14
+and 16 with an earlier mapping script, about 650 cells for each bit. W = 14 comes nearest to 35,000 cells, so it stays as planned.
