@@ -7,6 +7,8 @@ SIGNOFF ?= signoff
 RUNS := build/signoff_runs
 
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/ihp.mk
 
 .PHONY: help ci model-check bench bench-ihp early early-ihp signoff
 
@@ -18,6 +20,10 @@ help:
 	@echo "make place       synthesis, floorplan, power grid and placement of occ"
 	@echo "make early       signoff's early checks on the placed database"
 	@echo "make ihp-synth   IHP reference netlist and its pre-layout timing"
+	@echo "make ihp-netlist-bench  every bench run on the IHP reference netlist"
+	@echo "make xcheck      four-state simulation: no unknown output after reset"
+	@echo "make scan-shift  flush every scan chain of the placed netlist"
+	@echo "make cell-count  synthesized cells of both kits against 35,000"
 
 # Reference model
 model-check:
@@ -39,5 +45,5 @@ early-ihp: $(OCC_IHP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/occ_ihp.toml --early $< --out $(RUNS)/occ_ihp_early
 
 # Every landing
-ci: model-check bench bench-ihp place check-floorplan early ihp-synth early-ihp
+ci: model-check xcheck bench bench-ihp place check-floorplan scan-shift early ihp-synth early-ihp cell-count ihp-netlist-bench
 	@echo "ci: all checks passed"

@@ -169,8 +169,12 @@ module occ_acs (
   end
 
   always_ff @(posedge clk) begin
-    group_cost <= group_min;
-    group_choice <= group_index;
+    for (int to = 0; to < 9; to++) begin
+      for (int group = 0; group < 3; group++) begin
+        group_cost[to][group] <= group_min[to][group];
+        group_choice[to][group] <= group_index[to][group];
+      end
+    end
   end
 
   // Pick the best group (cycle B)

@@ -113,11 +113,13 @@ module occ_data_cost (
   // Load stage registers at every edge
   // Their contents are read only in the cycle after a valid flag loads them.
   always_ff @(posedge clk) begin
-    p_bil <= bil_product;
-    p_prev <= prev_product;
-    p_next <= next_product;
-    p_covered <= covered_product;
-    p_uncovered <= uncovered_product;
+    for (int c = 0; c < 3; c++) begin
+      p_bil[c] <= bil_product[c];
+      p_prev[c] <= prev_product[c];
+      p_next[c] <= next_product[c];
+      p_covered[c] <= covered_product[c];
+      p_uncovered[c] <= uncovered_product[c];
+    end
   end
 
   // Hold the row's biases

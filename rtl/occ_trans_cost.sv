@@ -85,7 +85,11 @@ module occ_trans_cost (
   // Load stage registers at every edge
   // Their contents are read only in the cycle after a valid flag loads them.
   always_ff @(posedge clk) begin
-    s_clamped <= clamped;
+    for (int from = 0; from < 3; from++) begin
+      for (int to = 0; to < 3; to++) begin
+        s_clamped[from][to] <= clamped[from][to];
+      end
+    end
   end
 
   // Hold the row's weight
