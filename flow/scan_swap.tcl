@@ -36,9 +36,10 @@ global_connect
 puts "scan_swap: $swapped flops swapped"
 
 # Every flop must now be a scan flop
+# Latches (dlx, dlr) count too; delay cells (dlygate) are not storage.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^sky130_fd_sc_hd__(df|edf|dl)} $master_name]} {
+  if {[regexp {^sky130_fd_sc_hd__(df|edf|dlx|dlr)} $master_name]} {
     error "scan_swap: [$inst getName] is still $master_name"
   }
 }
