@@ -7,29 +7,14 @@ clocks and its met4 supply straps. This document lists what the top level must p
 Views
 -----
 
-``make views`` builds the hand-off set under ``build/views/`` from a clean checkout:
+The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode) come from the routed database.
+The flow reaches detailed routing (``make route``) and streams the GDS (``make gds``), but the first routed database still has router
+violations and missed clock targets, and the target that writes the remaining views is not built yet. Until then the block is not
+ready for integration, and no view in this repository is signed off.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-   * - layout
-     - ``occ.gds``
-   * - abstract
-     - ``occ.lef``
-   * - timing, one file for each corner
-     - ``occ_ss_100C_1v60.lib``, ``occ_tt_025C_1v80.lib``, ``occ_ff_n40C_1v95.lib``
-   * - netlist
-     - ``occ.v``
-   * - parasitics
-     - ``occ_<corner>.spef``
-   * - constraints
-     - ``occ_func.sdc``, ``occ_shift.sdc``
-
-Each Liberty view is written in a session of its own with only that corner loaded, so that the fast view carries fast clock-to-output
-delays. The SRAM timing inside the views comes from the macro's typical Liberty with a 10% derate, so every figure that depends on
-it is an estimate.
+When the views are written, each Liberty view comes from a session of its own with only that corner loaded, so that the fast view
+carries fast clock-to-output delays. The SRAM timing inside the views comes from the macro's typical Liberty with a 10% derate, so
+every figure that depends on it is an estimate.
 
 Pins and clocks
 ---------------

@@ -48,6 +48,16 @@ hold, overflow and DRC are judged only from the clock tree on.
      - not routed
      - 45.8% utilization
      - ``p3_placed.rst``
+   * - P4
+     - a61a8e2
+     - detailed route, unfinished
+     - -1.890 (global route)
+     - not recorded
+     - -0.608 ss, -0.384 ff
+     - 0
+     - about 470 (router)
+     - not recorded
+     - ``p4_first_route.rst``
 
 Synthesis counts
 ----------------

@@ -1,0 +1,48 @@
+# Global routing
+
+source flow/setup.tcl
+source flow/corners.tcl
+read_corner_views
+read_db $out_dir/5_1_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/occ_func.sdc
+set_estimate_rc
+set_dont_use $dont_use_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Route on met1 to met4
+# Lower capacity on met1 and met2 keeps the pin layers open for the
+# detailed router, which then needs fewer repair passes.
+set_routing_layers -signal met1-$max_routing_layer -clock met1-$max_routing_layer
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_2_congestion.rpt -verbose
+
+# Repair timing on routed wire estimates
+estimate_parasitics -global_routing
+report_stage_timing grt_initial $out_dir/5_2_grt_initial_timing.rpt
+global_route -start_incremental
+repair_design -max_wire_length 800
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_setup.rpt
+
+# Repair hold on placement wire estimates
+# Hold repair on routed estimates reroutes around every new buffer, which took
+# more than seven minutes, so the buffers go in first and are routed in one pass.
+global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_hold.rpt
+
+# Repair antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing grt $out_dir/5_2_grt_timing.rpt
+
+write_db $out_dir/5_2_grt.odb

@@ -6,9 +6,11 @@ block row, and sends one label per block to the interpolator: fetch mode, vector
 repository is the sky130hd implementation at 75 MHz, a second source of the IHP SG13G2 part, with about 35,000 standard cells and seven
 512x32 SRAMs. The IHP netlist is synthesized from the same RTL as the reference.
 
-![Placed layout](runs/occ_layout.png)
+![Globally routed layout, run P4](runs/occ_layout.png)
 
-The design is **not signed off**. Every check that has not passed is listed in `signoff/pending` with its figure.
+The design is **not signed off**. The flow reaches detailed routing, but the first routed database misses the clock-tree targets and
+has router violations, and no full `signoff` run has been made on it yet. The known misses are listed in `signoff/pending` with their
+figures.
 
 ## Targets and results
 
@@ -22,7 +24,9 @@ The design is **not signed off**. Every check that has not passed is listed in `
 | Standard cells | about 35,000 | 34,799 at W = 14 | synthesis, a61a8e2 |
 | Utilization, aspect ratio | 46%, 1.6:1 | 45.8% placed, 1.601:1 | P3, a61a8e2 |
 | IHP reference at slow 1.08 V 125 C | 13.333 ns | +4.575 ns, pre-layout | IHP synthesis, a61a8e2 |
-| Clock skew, insertion delay | 0.6 ns, 3.5 ns | not yet measured | |
+| Clock skew, insertion delay of clk at ss | 0.6 ns, 3.5 ns | 2.756 ns, 4.972 to 7.728 ns: missed | P4, a61a8e2 |
+| Setup and hold after global route, ss | 0 ns | setup -1.890 ns, hold -0.608 ns: missed | P4, a61a8e2 |
+| Detailed routing | no violation | about 470 router violations on met4 | P4, a61a8e2 |
 | Idle power against full load | at most 15% | not yet measured | |
 | Static IR drop per rail | 3% | not yet measured | |
 
