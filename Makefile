@@ -39,6 +39,7 @@ help:
 	@echo "make views       hand-off views of the routed block into build/occ/views"
 	@echo "make clock-tree  core clock insertion delay and skew on the final layout"
 	@echo "make idle-power  idle against full-load standard-cell power on the final layout"
+	@echo "make views-link  the hand-off views linked and timed in a fresh session, one corner a session"
 	@echo "make signoff     everything from the checkout to GDS, the full sign-off and every project script"
 
 # Reference model
@@ -62,7 +63,7 @@ early-ihp: $(OCC_IHP_BUILD)/1_synth.v
 
 # Full sign-off: every level from the checkout to GDS, the command, and the
 # project's own scripts. Only SIGNOFF PASS with every script passing counts.
-SIGNOFF_SCRIPTS := xcheck latency scan-shift cell-count check-floorplan clock-tree idle-power bench-ihp early-ihp ihp-timing ihp-netlist-bench
+SIGNOFF_SCRIPTS := xcheck latency scan-shift cell-count check-floorplan clock-tree idle-power views-link bench-ihp early-ihp ihp-timing ihp-netlist-bench
 
 signoff: gds views
 	@status=0; \
