@@ -88,11 +88,8 @@ puts "cts: [llength $gates] root gates, [llength $free_sinks] free-running sinks
 # Partition the core clock's sinks into regions
 # Cuts at the median, each across the longer side of its box, give regions of
 # equal register count, one for each tap. A gate with a single sink (an SRAM
-# clock pin) counts at its sink. Five levels give 32 taps: with 16, a tap
-# drove up to 27 gate copies on 800 um, whose slow edge made that stage and
-# the copies behind it the two slowest of the latest path (0.59 and 0.71 ns at
-# ss), and one more node level costs about 0.3 ns.
-set tree_levels 5
+# clock pin) counts at its sink.
+set tree_levels 4
 set points {}
 foreach gate $gates {
   foreach sink [clock_sinks [[$gate findITerm GCLK] getNet]] {
@@ -172,15 +169,17 @@ foreach iterm $root_loads {
 }
 
 # Run the line from the port buffer to the hub
-# The line has as few clkinv_16 as keep the count of inversions down to the
-# taps even: one with an odd number of tree levels, else two. A clkinv_16 at
-# the port drives the line and the hub net, about 0.53 pF, in 0.44 ns at ss,
-# while each further stage adds its own delay and a slower edge. On P9's
-# placement one inverter gave 3.70 ns at the tree stage and three 3.96 ns.
+# The line's clkinv_16 stand evenly from the port to the hub, at most 1,100 um
+# apart, so that none drives much more than 0.3 pF, and there are as many as
+# make the count of inversions down to the taps even. The last one drives the
+# two nodes of the first level.
 lassign [pin_location [$root_buffer findITerm X]] port_x port_y
 lassign $hub hub_x hub_y
 set line_length [expr {abs($hub_x - $port_x) + abs($hub_y - $port_y)}]
-set line_count [expr {[llength $levels] % 2 ? 1 : 2}]
+set line_count [expr {max(1, int(ceil($line_length / 1100.0)))}]
+if {($line_count + [llength $levels]) % 2} {
+  incr line_count
+}
 set net $root_net
 for {set index 0} {$index < $line_count} {incr index} {
   set fraction [expr {$line_count == 1 ? 0.0 : double($index) / ($line_count - 1)}]
@@ -201,8 +200,8 @@ foreach nodes $levels depth [lsearch -all $levels *] {
 set tap_nets $parents
 
 # Space the upper tree's wires
-# The nets from the port buffer to the taps are the tree's long wires.
-# Their capacitance sets their stages' delay, and most of that capacitance is
+# Every net from the port buffer to the taps carries 700 to 1,300 um of wire,
+# whose capacitance sets its stage's delay, and most of that capacitance is
 # to the neighbouring wires at minimum spacing. Double spacing takes a part
 # of it away. Width stays at the minimum, since wire resistance costs about
 # 20 ps per mm here.
