@@ -66,7 +66,7 @@ early-ihp: $(OCC_IHP_BUILD)/1_synth.v
 SIGNOFF_SCRIPTS := xcheck latency scan-shift cell-count check-floorplan clock-tree idle-power views-link bench-ihp early-ihp ihp-timing ihp-netlist-bench
 
 signoff: gds views
-	@status=0; \
+	@status=0; mkdir -p $(RUNS); \
 	$(SIGNOFF) run signoff/occ.toml -j 8 --record --out $(RUNS)/occ_full | tee $(RUNS)/occ_full.log; \
 	tail -n 1 $(RUNS)/occ_full.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) -k --no-print-directory $(SIGNOFF_SCRIPTS) SCAN_ODB=$(OCC_BUILD)/6_final.odb || status=1; \
