@@ -1,11 +1,5 @@
 #!/usr/bin/env bash
 # Hand-off views linked and timed in fresh sessions
-#
-# The netlist occ.v is linked against the kit's cells and the SRAM view in an
-# OpenSTA session of its own. Then, one OpenROAD session a corner, a top level that
-# holds one instance of occ is linked to the abstract and that corner's timing
-# view and timed (scripts/views_link.tcl). Any failure, or a session that does
-# not print its verdict, fails the check.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."

@@ -1,11 +1,4 @@
-# Hand-off views linked and timed in a fresh session
-#
-# One session reads one corner's timing view, the abstract and a top level
-# that holds one instance of occ, as an integrating top would. It fails where
-# the abstract, the timing view and the netlist's port list name different
-# pins or directions, where the top does not link, or where a signal pin of
-# the instance has no timing path through the view. The top's port delays are
-# zero: the figures printed are the view's own arcs, not a budget check.
+# Hand-off views at a top level
 
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(CHECK_CORNER)
@@ -35,8 +28,6 @@ if {[catch {link_design occ_top} message]} {
 }
 
 # Compare the pins of the three views
-# The netlist's port list, one bit a line as "direction name", is written by
-# views_link.sh from occ.v.
 set handle [open $netlist_ports]
 set from_netlist [lsort [split [string trim [read $handle]] \n]]
 close $handle
@@ -55,7 +46,7 @@ foreach mterm [$master getMTerms] {
 }
 set from_lef [lsort $from_lef]
 set cell [get_lib_cells occ_$corner/occ]
-# The view lists each bus and then its bits: the bus names are left out.
+# Leave out the bus names, since the view lists each bus and then its bits
 set lib_pins [get_lib_pins -of_objects $cell]
 set lib_names [lmap pin $lib_pins { get_property $pin name }]
 set from_lib {}
@@ -73,10 +64,8 @@ if {$from_lib ne $from_netlist} {
 puts "views_link: $corner, occ.lef, occ_$corner.lib and occ.v name the same [llength $from_netlist] signal pins with the same directions,\
 supplies [join [lsort $supplies] {, }]"
 
-# Time the top
-# Every clock of the block at the top's ports, and zero delays on the other
-# ports against both clocks. The two test controls are constant in both
-# modes and carry no arcs.
+# Time the top with zero port delays
+# The two test controls are constant in both modes and carry no arcs.
 create_clock -name clk -period 13.333 [get_ports clk]
 create_clock -name vclk -period 14.993 [get_ports vclk]
 set_clock_groups -asynchronous -group clk -group vclk
@@ -88,7 +77,7 @@ set constants {scan_en scan_mode}
 set_case_analysis 0 [get_ports $constants]
 report_wns -digits 3
 
-# Every signal pin of the instance must carry a path
+# Find signal pins without a timing path
 set untimed {}
 set checked 0
 foreach line $from_netlist {
