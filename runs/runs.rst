@@ -109,6 +109,36 @@ hold, overflow and DRC are judged only from the clock tree on.
      - 0 (router), clean (GDS)
      - 428,396 without taps and fill, 46.22% with the macros
      - ``p9_balanced_tree.rst``
+   * - P10
+     - b16c6f8
+     - ``make signoff`` from a clean checkout of 6161a9f (SIGNOFF PASS)
+     - +0.372
+     - 0
+     - +0.365 ss, +0.044 ff
+     - 0
+     - 0 (router), clean (GDS)
+     - the same layout as P9, byte for byte
+     - ``p10_clean_checkout.rst``
+   * - P11
+     - b16c6f8
+     - global route, stopped in detailed routing
+     - -0.012 (global route)
+     - not recorded
+     - -0.474 ff (global route, before the ECO)
+     - 0
+     - not routed
+     - not recorded
+     - ``p11_32_taps.rst``
+   * - P12
+     - b16c6f8
+     - release run of 1.0: ``make signoff`` from a clean checkout of 3c0aa99 (SIGNOFF PASS)
+     - +0.372
+     - 0
+     - +0.365 ss, +0.044 ff
+     - 0
+     - 0 (router), clean (GDS)
+     - the same layout as P9, byte for byte
+     - ``p12_release.rst``
 
 Synthesis counts
 ----------------
