@@ -1,52 +1,58 @@
 Design review
 =============
 
-The plan was read against the requirements before any design work, with concrete cases worked through it, and was read again later
-for a second set of cases. Each row below gives the failing case that was shown, its severity, the fix now in the specification and
-the RTL, and the test or run that covers it. Bench runs are named by their plusargs (``test=backpressure``), and the runs of the
-flow by their record under ``runs/``. Rows 19 and 20 come from the first routed runs rather than from a reading of the plan. Rows 21 to
-33 come from a separate review of the clock tree of run P8 and of the native-orientation floorplan, read against the requirements and
-the specification's clock and floorplan sections before run P9.
+The plan was read against the requirements before any design work, with concrete cases worked through it, and was read again later for a
+second set of cases. Each row below gives the failing case that was shown, its severity, the fix now in the specification and the RTL,
+the test or run that covers it, and whether it holds on the release run P12 (``runs/p12_release.rst``). Bench runs are named by their
+plusargs (``test=backpressure``), and the runs of the flow by their record under ``runs/``. Rows 19 and 20 come from the first routed
+runs rather than from a reading of the plan. Rows 21 to 33 come from a separate review of the clock tree of run P8 and of the
+native-orientation floorplan, read against the requirements and the specification's clock and floorplan sections before run P9.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 30 7 26 19 14
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - On the release run P12
    * - 1
      - A register written during row r, with rows back to back, was copied into the shadow when row r+1 started, while row r's last
        block was still in its multiply and X sum, so its last data cost, the row-end decision and its first label used the new value.
      - serious
      - A row-start marker travels with column 0, and each stage loads its fields from the row set when the marker reaches it.
      - ``test=config``: writes of every register kind just before a row boundary, back-to-back rows, compared with the model.
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 2
      - A bilateral error of 200 times a weight of 64 came out as -56 x 64 with an 8-bit Booth recoder, so a bad match looked good.
        Every operand of 128 or more failed.
      - serious
      - The recoder works on the zero-extended 9-bit operand with five partial products, and the compensation is derived for it.
      - ``occ_booth_tb`` checks all 65,536 pairs; ``test=extreme`` uses errors and weights of 128 and more.
+     - Holds: signoff's bench passes, ``occ_booth_tb`` among its runs.
    * - 3
      - With ``lbl_ready`` only registered, the output register could not reload in the cycle of a transfer, so a row took 480
        vector-clock cycles and the throughput figure read about 214.
      - serious
      - ``lbl_ready`` drives the output load enable and the FIFO read increment directly.
      - ``test=workload`` prints ``cycles_per_100_blocks`` and checks one label per vector-clock cycle.
+     - Holds: signoff's bench passes, 200 cycles per 100 blocks.
    * - 4
      - The pipeline's data cost was wider than the 10-bit copy kept in SRAM, so column 239 and column 100 gave different confidences
        for the same costs.
      - serious
      - D and T saturate at 511 for every W and are stored exactly.
      - ``test=extreme``: data costs at and above saturation, every column's confidence compared with the model.
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 5
      - The kit abstract of the SRAM walls its met3 and met4 supply rings in with obstructions, so no grid on met1 to met4 reaches
        them and all seven macros stay unpowered.
      - serious
      - A run-time copy of the abstract opens the walls where met4 stubs land on the ring stripes.
      - ``check_power_grid`` in the pdn stage and in CI; sign-off's grid, macros, DRC and LVS at the first full pass.
+     - Holds: signoff's grid, macros, DRC and LVS pass.
    * - 6
      - Four unturned macros need 2,882 um of row, more than the 2,840 to 2,870 um of the smaller outlines, and 30 um channels would run
        near 90% of their tracks.
@@ -55,56 +61,66 @@ the specification's clock and floorplan sections before run P9.
        outline derived at RTL freeze is 2,923.30 um wide, which holds four native macros with channels of 45.54 um.
      - The floorplan check in CI (fit in the outline, channels of at least 40 um); run P7 routed with no overflow and no router
        violation.
+     - Holds: ``make check-floorplan`` passes, global routing had no overflow and detailed routing no violation.
    * - 7
      - Saturation at 2^(W-3) - 1 made costs of 600 and 700 tie at W = 12, so the choice of W would change the labels.
      - minor
      - Saturation is at 511 for every W; W sets only the survivor register width.
      - The model's self-test compares W = 12 and W = 16 on every case.
+     - Not part of the release run: ``make model-check`` runs in CI, which passed on the release commit.
    * - 8
      - Column 239's backpointers are written at the edge where the quickest traceback would read them.
      - minor
      - A traceback start register holds column 239's state, backpointers, vectors and data costs; SRAM reads start at column 238.
      - RTL assertion against same-word access on every port pair, active in every bench run.
+     - Holds: the assertion is active in every run of signoff's bench, which passes.
    * - 9
      - A vector reset ending just before a row's first label reset the FIFO write side and let the rest of the row out, a 239-label
        row.
      - minor
      - Rows whose traceback would start while the synchronized vector reset is active are dropped whole.
      - ``test=vector_reset``: the reset ends in each cycle from 0 to 12 after a row's last beat.
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 10
      - With the traceback's clock gate closed, a stale full flag made the next row's first write wait for the gate and two
        synchronizer stages, missing the 11-cycle bound.
      - minor
      - The core-side pointer synchronizer and the full flag run on the free-running clock.
      - ``test=latency``: the bound on the second row after an idle gap with the FIFO full before.
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 11
      - In shift mode the synchronizer that carries ``rst_n`` into the vector domain shifted pattern bits, and a 0 cleared chain 7.
      - minor
      - With ``scan_mode`` high every asynchronous reset comes from the pins.
      - The scan-shift simulation of every chain.
+     - Holds: ``make scan-shift`` on the final netlist, 0 wrong bits in 8 chains.
    * - 12
      - ``lbl_ready`` low for more than a row let row r+2 overwrite the pipeline registers that held row r+1's last-block values,
        and the latency assertion fired in legal operation.
      - minor
      - The traceback start register; the latency assertion applies only when the previous traceback has finished.
      - ``test=backpressure``.
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 13
      - Under backpressure the core learned a cycle late that row r+1's last beat was taken, so row r+2's first beat overwrote column
        0 of row r's bank before its traceback read it.
      - minor
      - The next state of ``in_ready`` uses ``in_valid``.
      - ``test=backpressure`` holds ``in_valid`` high across the row boundary.
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 14
      - Read-address bits 7 and 8 lie on the macro's write edge and bits 2 to 6 on a side edge, so the read address runs to the far
        side of every macro.
      - minor
      - The specification's pin description is corrected and the channels carry these nets.
      - Global route of the first full pass.
+     - Holds: global routing had no overflow.
    * - 15
      - If the 3% also had to cover the top's met5 and bump drop, a block at 2.9% and a top at 0.5% would exceed it.
      - minor
      - The block's 3% is its own drop from its met4 pins; the integration notes say that the top's drop adds to it.
      - Sign-off's ir check with the stated feed points.
+     - Holds: signoff's ir check, 1.80% VPWR and 1.70% VGND.
    * - 16
      - ``lbl_ready`` falls near the end of row 0's traceback, so row 0's last labels fill the FIFO and row 0 finishes. Row 1 ends,
        loads the start register and stalls before its first label. Row 2 is accepted, ends 480 cycles later and overwrote the single
@@ -112,6 +128,7 @@ the specification's clock and floorplan sections before run P9.
      - serious
      - One start register for each bank; the bank rule then protects both.
      - ``test=backpressure``: the stall starts near the end of row 0's traceback.
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 17
      - A class-penalty write taken one cycle after a row's first block reached the X-sum stage before the row-start marker did, while
        a weight write in the same place waited for the next row, so a row could run on a mix of settings.
@@ -119,6 +136,7 @@ the specification's clock and floorplan sections before run P9.
      - The whole shadow set is copied into a row set when the row's first data beat is taken, and that beat is the specified
        cut-off for every register.
      - ``test=config``: writes on the beats right before and right after a row's first data beat, compared with the model.
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 18
      - With only ``rst_n`` asserted near a ``vclk`` edge, the read side could see the cleared write pointer before its own reset
        and send a stale word as a label. Clearing ``lbl_valid`` instead would withdraw a label from an interpolator that is not in
@@ -127,6 +145,7 @@ the specification's clock and floorplan sections before run P9.
      - Each FIFO side's reset synchronizer takes both reset pins and asserts at once, so both pointers and synchronizers clear
        together. The output register is reset by ``vrst_n`` alone, and an offered label stays valid until taken.
      - ``test=core_reset`` (an offered label survives) and ``test=resets`` (the reset swept over a label's crossing).
+     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
    * - 19
      - Turned by 90 degrees, each SRAM has its met4 pins on the west and east edges, where met4 (the vertical layer) must leave a
        pin pocket 1.58 um wide sideways, and its met3 pins on the north and south edges. The detailed router stalled at 496
@@ -138,6 +157,7 @@ the specification's clock and floorplan sections before run P9.
        25 and 33.
      - Runs P6 and P7 (``runs/p6_routed.rst``, ``runs/p7_native_macros.rst``): 496 router violations turned, 0 in the native
        orientation. Run P9 routed with 0 violations.
+     - Holds: 0 router violations, DRC and LVS clean.
    * - 20
      - The forward branch's 2,645 registers span 2.2 mm of the middle band behind one clock gate. With the port on the west edge the
        trunk needs 1.4 ns to reach the hub, and the tree builder needs five clkbuf_16 levels behind the gate, so the insertion delay
@@ -148,6 +168,7 @@ the specification's clock and floorplan sections before run P9.
        leaf buffers.
      - Runs P5 and P6 (``runs/p5_clock_trunk.rst``, ``runs/p6_routed.rst``); P8 and P9 (``runs/p8_gate_copies.rst``,
        ``runs/p9_balanced_tree.rst``). Does not hold: P9 reads 3.839 ns at ss (``make clock-tree``), pending.
+     - Does not hold: 3.839 ns at ss (``make clock-tree``), pending.
    * - 21
      - P8's tree reaches its latest sink at 3.716 ns at ss at the tree stage, and 1,191 of 3,849 sinks are over 3.5 ns. The port buffer,
        the half nodes and the taps each drive 0.46 to 0.80 pF on edges of 0.5 to 0.8 ns.
@@ -156,17 +177,20 @@ the specification's clock and floorplan sections before run P9.
        the hub to 16 taps in regions made compact by k-means, with the upper nets at double spacing.
      - Run P9, ``make clock-tree`` in both modes at ss and ff (``runs/p9_balanced_tree.rst``). Holds for skew (0.429 ns), not for the
        insertion delay (3.839 ns).
+     - Holds for skew (0.429 ns), not for the insertion delay (3.839 ns).
    * - 22
      - In P8, 58 pins of the upper tree are over the 0.75 ns slew limit at ss (up to 0.89 ns), and nothing repairs clock nets.
      - serious
      - No stage above the taps drives much more than 0.3 pF (row 21).
      - The tree stage's report of slew violators; signoff's electrical check on run P9. Holds: 0 pins over, worst 0.649 ns.
+     - Holds: signoff's electrical check, 0 pins over.
    * - 23
      - The gate copies take SCE from the original gate's leaf of the ``scan_en`` tree: 632 loads with 6.3 ns of slew, because the tree
        stage repairs with the mode's case analysis holding ``scan_en``.
      - serious
      - The tree stage lifts the case analysis on ``scan_en`` and ``scan_mode`` for its repair, as the resize stage does.
      - Signoff's electrical check in both modes on run P9. Holds.
+     - Holds: signoff's electrical check passes in both modes.
    * - 24
      - With a copy of the gate at every leaf (730 copies) and a level of branch buffers above them, the free-running part of P8's tree
        is estimated at 19 to 20% of full-load power while idle, against 15%.
@@ -174,6 +198,7 @@ the specification's clock and floorplan sections before run P9.
      - The copies stand above the leaf buffers, 239 of them with at most 32 registers each, so the leaf level is gated and the branch
        level is gone.
      - ``make idle-power`` on run P9. Holds: 10.11%.
+     - Holds: ``make idle-power``, 10.11%.
    * - 25
      - The 81 read capture registers of the data-cost SRAMs stand in the middle band, 350 to 1,000 um from their ``dout1`` pins, behind
        565 repair buffers that take up to 2 ns of the half-cycle read (P7 and P8).
@@ -181,6 +206,7 @@ the specification's clock and floorplan sections before run P9.
      - The global-placement stage moves every ``rd_data`` register to its pin in the strip beyond the keep-out, and the floorplan check
        fails when one stands more than 30 um from its pin or outside the strip (it fails on P7's placement with 112 of 165 away).
      - ``make check-floorplan`` in CI; run P9 (0 of 165 away). Holds.
+     - Holds: ``make check-floorplan``, 0 of 165 away.
    * - 26
      - P8's padding left 0.555 ns of spread against its 0.45 ns goal, counted leaves as padded that got no cell, and did not print the
        spread after its last round.
@@ -188,39 +214,46 @@ the specification's clock and floorplan sections before run P9.
      - Only leaves that get a cell are counted, the spread after the last round is printed, and the goal is 0.35 ns, since a leaf short
        by less than the smallest cell's 0.19 ns gets none.
      - The tree stage's log on run P9: 0.436 ns after padding, 0.429 ns routed. Holds.
+     - Holds: 0.436 ns after padding, 0.429 ns routed.
    * - 27
      - The tree builder moves the vclk root buffer 680 um from its pin, which leaves the pin with 700 um of wire and 1.0 ns of slew at
        the tree stage.
      - minor
      - The buffer goes back beside its pin after the vclk tree is built.
      - Signoff's electrical and port-buffer checks on run P9. Holds.
+     - Holds: signoff's electrical and clocks checks pass.
    * - 28
      - The pending rows ``occ:electrical:slew/*`` and ``occ:clocks:slew/*`` would report a new slew miss as open rather than failed.
      - minor
      - Pending rows name their figure for the run that they describe, and rows that passed are removed before each full run.
      - ``signoff/pending`` against run P9's verdict (SIGNOFF PASS, no row for a signoff check). Holds.
+     - Holds: SIGNOFF PASS, and ``signoff/pending`` holds no row for a signoff check.
    * - 29
      - Hold at the SRAM write inputs is 0.088 ns at ff on the SRAM's typical view, and the write registers and the port gate share only
        the port buffer on their clock paths.
      - note
      - The ECO repairs hold with a 0.03 ns margin on extracted wires. The margin rests on a typical-only SRAM view.
      - Signoff's slack check at ff on run P9: hold is +0.044 ns at worst, on a scan input. Holds.
+     - Holds: hold +0.044 ns at ff at worst, on a scan input.
    * - 30
      - Leaves that drive one or two registers cost idle power for nothing (121 gate copies and 30 free leaves in P8).
      - note
      - The copies group up to 32 registers within 180 um, and the free-running leaves up to 16 within 120 um.
      - ``make idle-power`` on run P9. Holds.
+     - Holds: ``make idle-power``, 10.11%.
    * - 31
      - The SRAM write-port gates cannot stand beside ``clk0``, because the channels hold no cell rows.
      - note
      - The specification states where they stand (72 to 84 um from the pin, in the band).
      - Signoff's clock slew check on run P9: worst 90 ps at tt. Holds.
+     - Holds: worst clock-pin slew 90 ps at tt.
    * - 32
      - With ``set_min_delay 0`` on ``scan_in``, hold from a scan input is made up by buffers against the whole clock latency: -0.004 ns
        at ff at P8's tree stage.
      - note
      - The ECO repairs it on extracted wires.
      - Signoff's slack check in shift mode at ff on run P9: +0.044 ns. Holds.
+     - Holds: +0.044 ns at ff in shift mode.
    * - 33
      - The specification places the label path, FIFO and vector-clock domain at the south row's east end, where the layout holds 389 um²
        of cells, and the floorplan check accepts 44 to 48% utilization against a target of 46%.
@@ -228,3 +261,4 @@ the specification's clock and floorplan sections before run P9.
      - The specification describes the layout as built, with those units in the band at x 2,110 to 2,400 um. The check keeps its two
        points of tolerance, since the outline is fixed and the cell area moves with each run.
      - ``make check-floorplan``; specification, Floorplan.
+     - Holds: ``make check-floorplan`` passes.

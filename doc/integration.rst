@@ -4,12 +4,14 @@ Integration notes
 The block ``occ`` is one flat hardened level of 2,943.54 by 1,849.60 um with seven SRAM macros inside. It routes on met1 to met4 and
 leaves met5 to you. You place it as a hard macro, connect its signal pins, drive its two clocks and two resets, and join its met4
 supply straps with met5 straps of your own. This document gives what you must provide and what you receive. Every figure names the run
-that measured it. Run P9 (commit 8958596) built the views.
+that measured it. The views of release 1.0 come from its release run P12 (commit 3c0aa99), ``make signoff`` from a clean checkout.
+That run rebuilt the layout of run P9 byte for byte (the same final DEF and netlist), so the figures below that were measured on P9
+hold for the release unchanged.
 
-The full ``signoff`` run on the database and layout of run P9 gave SIGNOFF PASS. It covers routing, DRC, LVS, antennas, timing in both
-modes at every corner, slew, power, the power grid and static IR drop. Of the project's own checks, all pass on run P9 but the core
-clock's insertion delay, 3.839 ns at ss against 3.5 ns (skew 0.429 ns), so the block is not signed off. The clock figures below are the
-ones that the views carry.
+The full ``signoff`` run on the database and layout of the release run gave SIGNOFF PASS. It covers routing, DRC, LVS, antennas,
+timing in both modes at every corner, slew, power, the power grid and static IR drop. Of the project's own checks, all pass but the
+core clock's insertion delay, 3.839 ns at ss against 3.5 ns (skew 0.429 ns), so the block is not signed off. The clock figures below
+are the ones that the views carry.
 
 Hand-off views
 --------------
@@ -27,23 +29,23 @@ views in place.
      - Built by
    * - ``occ.gds``
      - layout, with the kit's cell and SRAM layouts merged in
-     - run P9, commit 8958596
+     - run P12, commit 3c0aa99
    * - ``occ.lef``
      - abstract: signal pins on met2 and met3, supply pins ``VPWR`` and ``VGND`` on the met4 straps, obstructions on the wells and on
        li1 to met4
-     - run P9, commit 8958596
+     - run P12, commit 3c0aa99
    * - ``occ.v``, ``occ_pg.v``
      - netlist without and with supply connections, with the scan chains stitched
-     - run P9, commit 8958596
+     - run P12, commit 3c0aa99
    * - ``occ_ss.spef``, ``occ_ff.spef``, ``occ_tt.spef``
      - parasitics extracted by OpenRCX with the kit's maximum, minimum and nominal rules
-     - run P9, commit 8958596
+     - run P12, commit 3c0aa99
    * - ``occ_ss.lib``, ``occ_ff.lib``, ``occ_tt.lib``
      - timing views of the functional mode at ss 1.60 V 100 C, ff 1.95 V -40 C and tt 1.80 V 25 C
-     - run P9, commit 8958596
+     - run P12, commit 3c0aa99
    * - ``occ_func.sdc``, ``occ_shift.sdc``
      - constraints of the functional and the scan shift mode, as the block is timed
-     - run P9, commit 8958596
+     - run P12, commit 3c0aa99
 
 Each timing view comes from an OpenROAD session that loads only its own corner, so that the fast view carries fast clock-to-output
 delays. The views are written without the board's driving cell, so every arc starts at the block's pin and you time your own driver in
@@ -59,13 +61,19 @@ The SDC files hold the mode's constraints as the block's own timing reads them, 
 (``-reference_pin``), so they apply to this netlist only. In run P9 these registers are ``u_config.rs_bias[12]$_DFFE_PP_`` on ``clk``
 and ``u_label_out.lbl_data[27]$_DFFE_PN0P_`` on ``vclk``.
 
-When ``flow/views.sh`` built the views of run P9, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133 pins, two of them
+When ``flow/views.sh`` built the views of runs P9 and P12, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133 pins, two of them
 supplies), read each Liberty view back in OpenSTA (137 pins and 216 arc sets each) and read each SPEF back onto the final database
 right after writing it. The clock-tree path arcs of the three Liberty views were compared with ``report_clock_latency`` in a session
 on the same database and SPEF without derates and without a driving cell, and agree to the picosecond at every corner. Neither
 ``occ.gds`` nor the kit's SRAM layout holds a met5 or via4 shape. ``occ.gds`` is the same file on which the full ``signoff`` run of
-run P9 checked DRC and LVS. Nothing else was checked on the views. The netlists were not read back, the abstract, netlist and timing
-views were not linked and timed in a fresh top-level session, and no router has used the abstract.
+the release run checked DRC and LVS.
+
+``make views-link`` (``scripts/views_link.sh``, part of ``make signoff``) then reads the views as a top level would, each in a fresh
+session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (410,836 instances on P12), and for each corner a
+top with one instance of ``occ`` linked to the abstract and that corner's Liberty view and timed with both clocks at its ports. On the
+release run the abstract, each timing view and the netlist name the same 131 signal pins with the same directions, and each of the 127
+signal pins other than the clocks and the two test controls carries a timing path through the view at ss, ff and tt. Nothing else was
+checked on the views: ``occ_pg.v`` was not read back, and no router has used the abstract.
 
 To try the stage on another database, run ``flow/views.sh`` with ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR`` set. With
 ``VIEWS_PARASITICS=estimate`` the parasitics come from the global routing instead of extraction, which lets you run it before detailed

@@ -295,8 +295,10 @@ smallest delay cell (0.19 ns) gets none.
 
 On the final layout of run P9 the sinks arrive between 3.410 and 3.839 ns at ss (skew 0.429 ns) and between 1.342 and 1.549 ns at ff,
 so the insertion delay is 0.34 ns over its limit and the skew is met. A copy of the gate at every leaf, with one tree level less
-(run P8), met the insertion delay at 3.432 ns but took idle power to 19.36% and skew to 0.687 ns. The runs document gives the
-alternatives tried and why they were left.
+(run P8), met the insertion delay at 3.432 ns but took idle power to 19.36% and skew to 0.687 ns. A fourth structure, 32 taps with a
+single line inverter (run P11), read 3.703 ns at the tree stage but 3.925 ns at global route even with the upper tree held to met3 and
+met4, and was taken back. The release run P12 rebuilt P9's layout from a clean checkout, with the same figures. The runs document gives
+the alternatives tried and why they were left.
 
 Test
 ----

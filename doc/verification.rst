@@ -218,6 +218,18 @@ any mode or corner, when fewer than 3,000 sinks are found, or when a session end
 final layout of run P9 it fails at ss with 3.410 to 3.839 ns (skew 0.429 ns) and passes at ff with 1.342 to 1.549 ns (skew 0.207 ns),
 in both modes. On run P7 it read 3.423 to 4.194 ns (skew 0.771 ns) at ss.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``scripts/views_link.sh`` (``make views-link``) reads the hand-off views as an integrating top level would. One OpenSTA session links
+``occ.v`` against the kit's cells and the SRAM's view. Then, one OpenROAD session a corner, a top with one instance of ``occ`` is linked
+to the abstract and that corner's Liberty view and timed with both clocks at its ports and zero port delays. It fails when the link
+fails, when the abstract, the timing view and the netlist's port list differ in a pin or a direction, when a signal pin other than the
+clocks and the two test controls carries no timing path, or when a session ends without its verdict. The worst slacks that it prints are the
+view's own arcs against zero port delays, not a budget check. On run P9's views and on the release run's it passes at ss, ff and tt
+with 131 signal pins. It failed on a copy of the views whose ss Liberty renamed ``lbl_valid``, and on one whose ss Liberty lost that
+pin's arcs.
+
 Mutants and coverage
 --------------------
 

@@ -1,0 +1,80 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3c0aa99. Its release run, P12, was ``make signoff`` from a clean clone of that commit with an empty build folder:
+the flow from the RTL to the GDS, the hand-off views, the full ``signoff`` run and every project script, in 99 minutes on 8 threads
+(``runs/p12_release.rst``). The commits after 3c0aa99 change only documents, run records and comments in the views-link scripts.
+
+**The block is not signed off.** ``signoff`` gives SIGNOFF PASS on the release run, and every project script passes but one: the core
+clock's insertion delay is 3.839 ns at the slow corner against 3.5 ns. It stands in ``signoff/pending`` after four clock-tree
+structures (runs P7, P8, P9 and P11).
+
+What 1.0 contains
+~~~~~~~~~~~~~~~~~
+
+- The RTL of the occlusion classifier, frozen at commit b16c6f8 (survivor width W = 14), with the assertions added since, which leave
+  both kits' synthesized netlists unchanged.
+- The sky130hd hard block ``occ``, 2,943.54 by 1,849.60 um with seven 512x32 SRAMs, built by ``make views`` into
+  ``build/occ/views``: GDS, LEF abstract, netlist with and without supply connections, SPEF and Liberty at ss, ff and tt, and the SDC of
+  the functional and the scan shift mode. ``doc/integration.rst`` lists them with what was checked on each.
+- The IHP SG13G2 reference netlist, built by ``make ihp-synth`` into ``build/occ_ihp/2_hold.v``, and the port record
+  (``doc/port_record.rst``) of what changed between the kits.
+- The specification, the interface, the integration notes, the verification plan and its results, the design review table and the run
+  records.
+- The flow (``flow/``), the constraints (``constraints/``), the sign-off configurations (``signoff/``) and the project's own checks
+  (``scripts/``), all run by ``make``.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+On the release run P12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/occ.toml``
+     - SIGNOFF PASS, 29 checks passed (lock, design, size, structure, equivalence, crossings, antenna, bench, coverage, placement, grid,
+       parasitics, electrical, slack, corners, macros, constrained, clocks, sdc, exceptions, gate-level simulation, power, routing, RTL
+       match, mutants, IR drop, LVS, DRC, goals), with frozen, rebuilt, levels, faults and record not applicable
+   * - setup and hold, both modes, ss, tt and ff
+     - setup +0.372 ns at ss, hold +0.044 ns at ff, +0.128 ns at tt and +0.365 ns at ss
+   * - four-state check, latency, scan shift, cell count, floorplan
+     - pass (10 of 11 cycles, 1 of 2 cycles, 8 chains, 34,727 cells)
+   * - idle power
+     - pass, 10.11% of full load
+   * - clock tree
+     - **fail** on the insertion delay, 3.410 to 3.839 ns at ss against 3.5 ns, with the skew of 0.429 ns passing
+   * - hand-off views linked and timed
+     - pass at ss, ff and tt
+   * - IHP reference: bench, early checks, timing, netlist bench
+     - pass, with setup +4.575 ns and hold +0.052 ns at slow 1.08 V 125 C in both modes and 11 of 11 runs on its netlist
+
+``make ci`` (the model's self-test, the four-state check, the latency script, signoff's bench, mutant and coverage checks with both
+kits' wrappers, the flow through placement with its floorplan and scan checks, the early checks, the IHP reference and its timing and
+bench, and the cell count) passed in a clean clone of 3c0aa99 in 16 minutes, beside the release run.
+
+Known limits
+~~~~~~~~~~~~
+
+- The core clock's insertion delay at ss is 3.839 ns against 3.5 ns (``make clock-tree``, with the 5% late derate and the
+  board's ``buf_2`` at the pin). The timing views, without either, carry up to 3.555 ns. The skew, 0.429 ns, meets its
+  0.6 ns limit. Four structures were tried (``runs/p8_gate_copies.rst``, ``runs/p9_balanced_tree.rst``, ``runs/p11_32_taps.rst``).
+- The kit gives the SRAM a typical Liberty view only. Every timing and power figure that depends on an SRAM, at every corner, is an
+  estimate, with a 10% derate on the macro's delays.
+- LVS treats the SRAMs as black boxes, and signoff's DRC did not check metal density: fill is left to the top level.
+- The IHP reference is a netlist with pre-layout timing at the slow corner. Timed by hand in OpenSTA at the fast corner
+  (sg13g2_stdcell_fast_1p32V_m40C and the SRAM's fast_1p32V_m55C view, ideal clocks, no wires), the release run's reference netlist
+  misses hold by 0.027 ns at ``B_ADDR[1]`` of ``u_bp0`` and ``u_bp1`` in both modes. No target and no make target covers that corner,
+  and it was not repaired.
+- Hold at ff is the block's smallest margin: +0.044 ns from ``scan_in[7]`` into a synchronizer's scan input, and +0.046 to +0.056 ns
+  from ``in_data`` into the decoder's holding register, each timed with a minimum input delay of 0 ns against about 1.3 ns of clock
+  insertion at ff. The integration notes give what the top level must keep.
+- ``signoff``'s own mutant check lists the transition stage's busy flag stuck at 1 as a survivor, because it strips assertions. The
+  bench's assertion on the forward gate catches it in every run.
+- The ECO stage takes up and routes every signal wire again, about 20 minutes a run.
+- No router has used the abstract, and the netlist with supply connections was not read back.
