@@ -61,12 +61,12 @@ The SDC files hold the mode's constraints as the block's own timing reads them, 
 (``-reference_pin``), so they apply to this netlist only. In run P9 these registers are ``u_config.rs_bias[12]$_DFFE_PP_`` on ``clk``
 and ``u_label_out.lbl_data[27]$_DFFE_PN0P_`` on ``vclk``.
 
-When ``flow/views.sh`` built the views of runs P9 and P12, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133 pins, two of them
-supplies), read each Liberty view back in OpenSTA (137 pins and 216 arc sets each) and read each SPEF back onto the final database
-right after writing it. The clock-tree path arcs of the three Liberty views were compared with ``report_clock_latency`` in a session
-on the same database and SPEF without derates and without a driving cell, and agree to the picosecond at every corner. Neither
-``occ.gds`` nor the kit's SRAM layout holds a met5 or via4 shape. ``occ.gds`` is the same file on which the full ``signoff`` run of
-the release run checked DRC and LVS.
+When ``flow/views.sh`` built the views of runs P9 and P12, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133 pins, two
+of them supplies), read each Liberty view back in OpenSTA (137 pins and 216 arc sets each) and read each SPEF back onto the final
+database right after writing it. On run P9 the clock-tree path arcs of the three Liberty views were compared with
+``report_clock_latency`` in a session on the same database and SPEF without derates and without a driving cell, and agree to the
+picosecond at every corner. The Liberty views of the release run are the same files. Neither ``occ.gds`` nor the kit's SRAM layout holds
+a met5 or via4 shape. ``occ.gds`` is the same file on which the full ``signoff`` run of the release run checked DRC and LVS.
 
 ``make views-link`` (``scripts/views_link.sh``, part of ``make signoff``) then reads the views as a top level would, each in a fresh
 session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (410,836 instances on P12), and for each corner a

@@ -77,8 +77,8 @@ run.
 | `make port-counts` | both kits' instance counts into the port record |
 | `make w-smooth-proof` | the proof that the W_SMOOTH reload mutant is equivalent (about 21 minutes) |
 
-Each flow stage reads the previous stage's database and writes its own, and reruns only when the content of its inputs changes.
-`make signoff` from a clean checkout took 99 minutes on 8 threads for the release run P12: synthesis 1 minute, placement 10, the clock tree 1,
+Each flow stage reads the previous stage's database and writes its own, and reruns only when the content of its inputs changes. `make
+signoff` from a clean checkout took 99 minutes on 8 threads for the release run P12: synthesis 1 minute, placement 10, the clock tree 1,
 global routing 11, detailed routing 20, the ECO 25, the GDS and views 3, and the `signoff` run with the project scripts 29.
 
 ## Documents
