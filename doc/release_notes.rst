@@ -56,7 +56,7 @@ On the release run P12:
 
 ``make ci`` (the model's self-test, the four-state check, the latency script, signoff's bench, mutant and coverage checks with both
 kits' wrappers, the flow through placement with its floorplan and scan checks, the early checks, the IHP reference and its timing and
-bench, and the cell count) passed in a clean clone of 3c0aa99 in 16 minutes, beside the release run.
+bench, and the cell count) passed in a clean clone of 3c0aa99 in 16 minutes, beside the release run, and in a clean clone of d9e2765.
 
 Known limits
 ~~~~~~~~~~~~

@@ -60,8 +60,8 @@ PDKs under `$PDK_ROOT`.
 latency script, signoff's lock, design, bench, mutant and coverage checks on the RTL with both kits' wrappers, the flow through
 placement, the floorplan and scan check, the scan-shift simulation, signoff's early checks on the placed database and on the IHP
 netlist, the IHP reference synthesis with its hold repair and timing in both modes, the cell count and the bench on the IHP netlist.
-It runs the flow beside the other checks, on at most 14 threads, and took 16 minutes in a clean clone of 3c0aa99, beside the release
-run.
+It runs the flow beside the other checks, on at most 14 threads. It took 16 minutes in a clean clone of 3c0aa99 beside the release run,
+and 12.5 minutes in a clean clone of d9e2765 on an otherwise idle machine.
 
 | Command | What it does |
 |---|---|
