@@ -10,6 +10,9 @@ set_estimate_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Route signals on met1 to met4, and clock nets above the leaves on met3 and met4
+set_routing_layers -signal met1-$max_routing_layer -clock met3-$max_routing_layer
+
 # Extract each corner with its own rules
 define_process_corner -ext_model_index 0 X
 foreach {corner rules} {ss max ff min} {
@@ -45,7 +48,6 @@ puts "eco: $ripped nets to route again"
 global_route -end_incremental
 
 # Route and fill again
-set_routing_layers -signal met1-$max_routing_layer -clock met1-$max_routing_layer
 detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
 set markers 0
 if {[file exists $out_dir/6_3_eco_violations.rpt]} {
