@@ -196,16 +196,17 @@ foreach iterm [$root_net getITerms] {
 }
 
 # Copy the gates
-# In the band, each group of at most 24 registers within 150 um gets its own
-# copy of the gate, with the same GATE and SCE nets, and the copy drives one or
-# two leaf buffers. In the strips, and for registers more than 1,800 um of
+# In the band, each group of at most 32 registers within 180 um gets its own
+# copy of the gate, with the same GATE and SCE nets, and the copy drives two or
+# three leaf buffers. In the strips, and for registers more than 2,200 um of
 # wire from the clk pin, a copy drives at most 8 registers within 100 um
 # directly, about 40 fF, which keeps its clock slew under 150 ps at tt and
 # takes the leaf level out of the latest paths. A gate with a single sink (an
 # SRAM clock pin) stands beside its sink.
 lassign [pin_location [$root_buffer findITerm X]] port_x port_y
-set far_distance 1800
+set far_distance 2200
 set tap_loads [dict create band {} north {} south {}]
+set gated_copies [dict create]
 set copies 0
 set leaf_count 0
 foreach gate $gates {
@@ -230,7 +231,7 @@ foreach gate $gates {
   set name [$gate getName]
   set count 0
   dict for {zone members} $by_zone {
-    set groups [expr {$zone eq "band" ? [split_pins $members 24 150] : [split_pins $members 8 100]}]
+    set groups [expr {$zone eq "band" ? [split_pins $members 32 180] : [split_pins $members 8 100]}]
     set direct [expr {$zone ne "band"}]
     if {$zone eq "far"} {
       set zone band
@@ -260,6 +261,7 @@ foreach gate $gates {
       $copy setPlacementStatus PLACED
       if {!$direct} {
         incr leaf_count [llength [add_leaves $copy_net $group [string map {. _} [$copy getName]]]]
+        dict set gated_copies [$copy getName] 1
       }
       dict lappend tap_loads $zone [list [$copy findITerm CLK] $x $y]
       incr count
@@ -358,20 +360,30 @@ foreach side {south north} {
 # Every path from the port to a gate copy or leaf must invert an even number
 # of times, so the tap is an inverter or a buffer as the inversions above it
 # require. The inverter is a clkinv_8, whose input is half a clkinv_16's,
-# which keeps the rib drivers' loads down.
+# which keeps the rib drivers' loads down. A tap with no gated leaves below
+# it is listed for padding of its own.
+set free_taps {}
 proc add_tap {name net inversions tap} {
+  global gated_copies free_taps
   lassign $tap zone x y loads
   set master [expr {$inversions % 2 ? "sky130_fd_sc_hd__clkinv_8" : "sky130_fd_sc_hd__clkbuf_16"}]
   set tap_net [add_clock_cell $master $name $net {} $x $y]
+  set gated 0
   foreach load $loads {
     $load connect $tap_net
+    if {[dict exists $gated_copies [[$load getInst] getName]]} {
+      set gated 1
+    }
+  }
+  if {!$gated} {
+    lappend free_taps $name
   }
 }
 
 # Build the ribs, heads, strip drivers and taps
 # Rib drivers are clkbuf_16, whose input is a fifth of a clkinv_16's, so that
-# the spine inverters drive little more than their own wire. A head is an
-# inverter where that lets its strip taps invert.
+# the spine inverters drive little more than their own wire. A head beyond the
+# first spine inverter is a clkinv_16 where that lets its strip taps invert.
 set rib_nets {}
 set tap_count 0
 set rib_count 0
@@ -383,7 +395,7 @@ foreach rib $ribs {
   set spine_net [lindex [dict get $spine_nets $side] $segment]
   set net_inversions [expr {$segment + 1}]
   set rib_master sky130_fd_sc_hd__clkbuf_16
-  if {$zone ne "band" && $net_inversions % 2} {
+  if {$zone ne "band" && $segment > 0 && $net_inversions % 2} {
     set rib_master sky130_fd_sc_hd__clkinv_16
   }
   set inversions [expr {$net_inversions + ($rib_master eq "sky130_fd_sc_hd__clkinv_16" ? 1 : 0)}]
@@ -451,6 +463,12 @@ estimate_parasitics -placement
 # gate copies, so they stop with their gate. Four rounds absorb the error of
 # the estimates. The goal sits 0.25 ns inside the 0.6 ns limit, because a leaf
 # short by less than the smallest cell's 0.19 ns gets none.
+#
+# A tap with no gated leaves below it (free-running leaves, strip copies, SRAM
+# port gates) runs at idle whatever is padded, so it is padded first, once for
+# all its loads. That pass aims at 80% of the shortfall and 0.15 ns short of
+# the latest sink behind the tap, since the delay cells run slower than their
+# nominal figures into a tap's input, and the leaf rounds make up the rest.
 set skew_goal 0.35
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.85
@@ -469,7 +487,7 @@ proc sink_arrivals {} {
   }
   return [list $earliest $latest]
 }
-proc pad_leaves {names round} {
+proc pad_leaves {names round {share 1.0} {margin 0.0}} {
   global block delay_cells skew_goal
   lassign [sink_arrivals] earliest latest
   puts "cts: round $round, core clock sinks arrive [format %.3f $earliest] to [format %.3f $latest] ns"
@@ -481,7 +499,7 @@ proc pad_leaves {names round} {
     set behind [lmap sink [clock_sinks [$output getNet] 1] { pin_arrival $sink }]
     set first [tcl::mathfunc::min {*}$behind]
     set last [tcl::mathfunc::max {*}$behind]
-    set needed [expr {min($latest - $skew_goal + 0.05 - $first, $latest - $last)}]
+    set needed [expr {min($share * ($latest - $skew_goal + 0.05 - $first), $latest - $last - $margin)}]
     if {$needed < 0.1} continue
     set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER" && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]} }] 0]
     lassign [pin_location $input] x y
@@ -498,7 +516,7 @@ proc pad_leaves {names round} {
       incr pads $count
     }
   }
-  puts "cts: round $round put $pads delay cells in front of $padded leaves"
+  puts "cts: round $round put $pads delay cells in front of $padded drivers"
   if {$padded > 0} {
     detailed_placement
     estimate_parasitics -placement
@@ -513,6 +531,7 @@ proc leaf_drivers {} {
   }
   return [lsort -unique $names]
 }
+pad_leaves $free_taps taps 0.8 0.15
 for {set round 1} {$round <= 4} {incr round} {
   if {[pad_leaves [leaf_drivers] $round] == 0} break
 }

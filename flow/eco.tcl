@@ -25,9 +25,11 @@ foreach corner {ss ff} {
 report_stage_timing eco_start $out_dir/6_3_eco_start_timing.rpt
 
 # Repair slew and capacitance, setup, then hold, on the extracted wires
+# The slew margin is 25%, because every signal net is routed again below and
+# a net that a clkbuf_1 drives came out 19% slower after the new route.
 remove_fillers
 global_route -start_incremental
-repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
+repair_design -max_wire_length 800 -slew_margin 25 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.03
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
