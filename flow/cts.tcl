@@ -459,22 +459,29 @@ estimate_parasitics -placement
 # Every cell that drives clock pins directly is a leaf: a leaf buffer, a strip
 # copy or an SRAM port gate. Where a leaf's first sink arrives more than the
 # skew goal before the latest sink of the core clock, delay cells go in front
-# of it, as far as the latest sink behind it allows. The pads stay below the
-# gate copies, so they stop with their gate. Four rounds absorb the error of
-# the estimates. The goal sits 0.25 ns inside the 0.6 ns limit, because a leaf
-# short by less than the smallest cell's 0.19 ns gets none.
+# of it, as far as the latest sink behind it leaves room for. The pads stay
+# below the gate copies, so they stop with their gate. Four rounds absorb the
+# error of the estimates, and every round pads toward the latest sink of the
+# unpadded tree, so that a slow pad does not raise the next round's target.
+#
+# The delays are the cells' own at ss into a leaf's input with a 0.25 ns edge.
+# The nominal figures used before ran 0.1 ns short, and pads then pushed their
+# sinks past the latest one. A leaf takes a cell when it is short by at least
+# the cell's delay less 0.1 ns, so one short by less than 0.18 ns takes none.
+# The goal sits 0.33 ns inside the 0.6 ns limit to cover that, and the 0.08 ns
+# by which global routing widened the skew of runs P13 and P14.
 #
 # A tap with no gated leaves below it (free-running leaves, strip copies, SRAM
 # port gates) runs at idle whatever is padded, so it is padded first, once for
 # all its loads. That pass aims at 80% of the shortfall and 0.15 ns short of
-# the latest sink behind the tap, since the delay cells run slower than their
-# nominal figures into a tap's input, and the leaf rounds make up the rest.
-set skew_goal 0.35
+# the latest sink behind the tap, since the delay cells run slower still into
+# a tap's input, and the leaf rounds make up the rest.
+set skew_goal 0.27
 set delay_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_2 0.85
-  sky130_fd_sc_hd__clkdlybuf4s25_2 0.48
-  sky130_fd_sc_hd__clkdlybuf4s15_2 0.35
-  sky130_fd_sc_hd__clkbuf_2 0.19
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.98
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.58
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.45
+  sky130_fd_sc_hd__clkbuf_2 0.28
 }
 proc sink_arrivals {} {
   global root_net
@@ -488,8 +495,12 @@ proc sink_arrivals {} {
   return [list $earliest $latest]
 }
 proc pad_leaves {names round {share 1.0} {margin 0.0}} {
-  global block delay_cells skew_goal
+  global block delay_cells skew_goal latest_cap
   lassign [sink_arrivals] earliest latest
+  if {![info exists latest_cap]} {
+    set latest_cap $latest
+  }
+  set latest [expr {min($latest, $latest_cap)}]
   puts "cts: round $round, core clock sinks arrive [format %.3f $earliest] to [format %.3f $latest] ns"
   set padded 0
   set pads 0
@@ -499,15 +510,17 @@ proc pad_leaves {names round {share 1.0} {margin 0.0}} {
     set behind [lmap sink [clock_sinks [$output getNet] 1] { pin_arrival $sink }]
     set first [tcl::mathfunc::min {*}$behind]
     set last [tcl::mathfunc::max {*}$behind]
-    set needed [expr {min($share * ($latest - $skew_goal + 0.05 - $first), $latest - $last - $margin)}]
+    set needed [expr {$share * ($latest - $skew_goal + 0.05 - $first)}]
+    set room [expr {$latest - $last - $margin}]
     if {$needed < 0.1} continue
     set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER" && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]} }] 0]
     lassign [pin_location $input] x y
     set count 0
     foreach {master delay} $delay_cells {
-      while {$needed >= $delay - 0.05} {
+      while {$needed >= $delay - 0.1 && $room >= $delay} {
         add_clock_cell $master ${name}_pad_${round}_$count [$input getNet] [list $input] [expr {$x - 3}] $y
         set needed [expr {$needed - $delay}]
+        set room [expr {$room - $delay}]
         incr count
       }
     }
