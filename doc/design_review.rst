@@ -6,7 +6,9 @@ second set of cases. Each row below gives the failing case that was shown, its s
 the test or run that covers it, and whether it holds on the release run P12 (``runs/p12_release.rst``). Bench runs are named by their
 plusargs (``test=backpressure``), and the runs of the flow by their record under ``runs/``. Rows 19 and 20 come from the first routed
 runs rather than from a reading of the plan. Rows 21 to 33 come from a separate review of the clock tree of run P8 and of the
-native-orientation floorplan, read against the requirements and the specification's clock and floorplan sections before run P9.
+native-orientation floorplan, read against the requirements and the specification's clock and floorplan sections before run P9. Rows 34
+to 40 come from a separate review of the distance-driven clock tree of release 1.1, read against the requirements and the
+specification's clock sections before its first routing run (P13).
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +264,59 @@ native-orientation floorplan, read against the requirements and the specificatio
        points of tolerance, since the outline is fixed and the cell area moves with each run.
      - ``make check-floorplan``; specification, Floorplan.
      - Holds: ``make check-floorplan`` passes.
+   * - 34
+     - The gate of 3.3 ns after global routing has no margin. The tree stage read 3.27 ns, and the estimate has missed the routed
+       figure by -0.17 ns (P9) and +0.22 ns (P11). With 17% more wire capacitance, as P11's line showed, and the 5% derate, the two
+       latest paths come to 3.49 and 3.43 ns.
+     - serious
+     - Every clock net that drives no register is held to met3 and met4 in global, detailed and ECO routing, where the tree stage
+       estimates it, and the gate is judged on a global route with the layers held.
+     - Run P13 (``runs/p13_distance_tree.rst``): 3.269 ns after global routing in both modes, 2.955 ns routed (``make clock-tree``).
+     - Not on a release run. The distance tree is not in release 1.0, and its revisions did not meet the gate
+       (``runs/p13_distance_tree.rst``).
+   * - 35
+     - The trial's latest path leaves out the farthest sink, the clock pin of ``u_dc1``'s read port at (2877, 1780) um, 3,871 um from
+       ``clk``. By hand its path through three spine inverters, a head, a strip driver and a tap comes to 3.08 ns, 3.24 ns with derate.
+     - serious
+     - The tree stage and ``make clock-tree`` time every clock pin behind ``clk``, the SRAM clock pins among them.
+     - Run P13: the SRAM clock pins are not the latest, and ``u_dc0``'s read port is the earliest sink at ss.
+     - Not on a release run. On P13 the farthest sink, this pin, arrives at 2.475 ns.
+   * - 36
+     - The spines end at their farthest rib (x 2,291 um north), but the heads of the east channels stand at x 2,920 and 2,198 um.
+     - minor
+     - Each spine ends at the farthest of its ribs and heads. The stage prints both spines' extent.
+     - Run P13's tree stage: north spine to 2,919.9 um, south spine to 2,197.6 um.
+     - Not on a release run.
+   * - 37
+     - The parity of the strip branches is not defined. If a strip tap took a band tap's type, its copies would gate the inverted
+       clock, and the capture registers would take the SRAM's read data half a cycle early.
+     - serious
+     - The tap and head cells are chosen from the inversions counted on each path from the port (specification, Clock tree).
+     - Signoff's gate-level simulation on the final netlist and ``make clock-tree`` (no sink on the falling edge) on run P13. Holds.
+     - Not on a release run.
+   * - 38
+     - Delay cells in front of strip copies and SRAM port gates stand above the gate and run while idle, so idle power rises.
+     - serious
+     - Run P13 read 15.21% against 15%. In commit 4af6117, taps with no gated leaves below them are padded once for all their loads
+       before the leaf rounds, and band copies group up to 32 registers again.
+     - ``make idle-power`` on run P13, and at the tree stage on trials y1, y2 and z1 (``runs/p13_distance_tree.rst``).
+     - Not on a release run. P13 missed at 15.21%. The fix was measured at the tree stage only, 16.49% there against 17.82% for
+       P13.
+   * - 39
+     - The delay cells run slower than their nominal figures (0.98, 0.58, 0.45 and 0.28 ns at ss into 8 fF), so a pad can push its
+       sinks past the latest sink.
+     - minor
+     - In commit 0bee87d the pads use the cells' own delays, take a cell only where the latest sink behind the leaf leaves room for its
+       whole delay, and every round pads toward the latest sink of the unpadded tree.
+     - The tree stage's log: on run P13 the first round moved the latest sink from 3.206 to 3.287 ns, and on trials e25 to e32 it
+       stayed at 3.268 ns.
+     - Not on a release run. With the cells' own delays and room for the whole delay, the latest sink no longer rose (trials e25 to
+       e32).
+   * - 40
+     - With the tree 0.9 ns faster, the earliest sink at ff arrives about 0.3 ns earlier than in release 1.0, so inputs with a minimum
+       delay of 0 ns need more hold buffering.
+     - minor
+     - The ECO repairs hold on extracted wires. A release of this tree must give its insertion delays at ff in the integration
+       notes (0.955 to 1.125 ns on P13).
+     - Signoff's slack check at ff on run P13: hold +0.059 ns at worst.
+     - Not on a release run.

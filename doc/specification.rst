@@ -281,10 +281,11 @@ original's GATE and SCE nets. The free-running registers have leaves of their ow
 the SRAM port gates stand beside their SRAM pins, the write gates 72 to 84 um away in the band because the channels hold no rows. The
 vector clock keeps the tree builder's tree, with its root buffer beside the ``vclk`` pin.
 
-The stage count follows from the kit's figures at ss (sky130_fd_sc_hd__ss_100C_1v60). A clkinv_16 takes 0.12 ns plus 0.66 ns/pF and a
-clkbuf_16 0.28 ns plus 1.03 ns/pF, and an sdlclkp_4 0.40 ns into 20 fF and 0.50 ns into 50 fF. The flow estimates clock wire at 0.24
-fF/um, and its resistance adds about 20 ps per mm, so a stage's delay is set by its capacitance. One clkinv_16 per 1,100 um of wire with
-the next input (0.3 pF) gives about 0.33 ns and 0.3 ns of slew, which sets the line's spacing. Each node adds 38 fF to its parent, which
+The stage count follows from the kit's figures at ss (sky130_fd_sc_hd__ss_100C_1v60). At a 0.2 ns input edge a clkinv_16 takes 0.12
+ns plus 0.66 ns/pF and a clkbuf_16 0.28 ns plus 1.03 ns/pF, and an sdlclkp_4 0.40 ns into 20 fF and 0.50 ns into 50 fF. The flow
+estimates clock wire at 0.24 fF/um, and its resistance adds about 20 ps per mm, so a stage's delay is set by its capacitance. One
+clkinv_16 per 1,100 um of wire with the next input (0.3 pF) takes 0.43 ns at the 0.34 ns slew of its own line (see the latency bound
+below), which sets the line's spacing. Each node adds 38 fF to its parent, which
 is why the tree has two children per node and no more than 16 taps. The leaves are sized from the clock-slew limit of 150 ps at tt: a
 clkbuf_16 with 16 registers within 120 um drives about 60 fF, and an sdlclkp_4 reaches 150 ps at about 48 fF. The nets from the port
 buffer to the taps are routed at double spacing, which lowers the coupling that makes up most of their capacitance.
@@ -297,8 +298,116 @@ On the final layout of run P9 the sinks arrive between 3.410 and 3.839 ns at ss 
 so the insertion delay is 0.34 ns over its limit and the skew is met. A copy of the gate at every leaf, with one tree level less
 (run P8), met the insertion delay at 3.432 ns but took idle power to 19.36% and skew to 0.687 ns. A fourth structure, 32 taps with a
 single line inverter (run P11), read 3.703 ns at the tree stage but 3.925 ns at global route even with the upper tree held to met3 and
-met4, and was taken back. The release run P12 rebuilt P9's layout from a clean checkout, with the same figures. The runs document gives
-the alternatives tried and why they were left.
+met4, and was taken back. The release run P12 rebuilt P9's layout from a clean checkout, with the same figures.
+
+A fifth structure built the tree on distance rather than on a stage count (run P13): two spines of clkinv_16 along the band, clkbuf_16
+ribs off them, taps of at most 8 copies, and heads that carry the clock through the SRAM channels to the strips, with every clock net
+above the leaves held to met3 and met4 at double width. Routed, it met the insertion delay at 2.464 to 2.955 ns (skew 0.491 ns) and
+brought the farthest sink to 2.475 ns, near the bound below, but its ribs and taps took idle power to 15.21%. Its revisions sat on the
+routing gate after global routing and were not routed, so the balanced tree above stays in the flow. The runs document gives the
+alternatives tried and why they were left.
+
+Latency bound
+~~~~~~~~~~~~~
+
+The kit's Liberty tables at ss (sky130_fd_sc_hd__ss_100C_1v60) set the least insertion delay that any tree can reach here. The
+figures below were read from the tables by interpolation, with the flow's clock wire on met3 (0.174 ohm/um, 0.239 fF/um) and each
+stage driven by the slew that the stage before it hands on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Load
+     - Delay at ss
+   * - clkinv_16 on a line of fanout one
+     - 1,000 um and the next inverter
+     - 0.39 ns, slew 0.31 ns
+   * - clkinv_16 on a line of fanout one
+     - 1,300 um and the next inverter
+     - 0.50 ns, slew 0.39 ns
+   * - clkbuf_16 on a line of fanout one
+     - 1,000 um and the next buffer
+     - 0.63 ns
+   * - port buffer (clkbuf_16)
+     - 43 fF, or 1,300 um of line
+     - 0.26 ns, or 0.64 ns
+   * - gate copy (sdlclkp_4)
+     - 20 fF, input edge 0.1 to 0.4 ns
+     - 0.36 to 0.47 ns
+   * - gate copy (sdlclkp_4)
+     - 48 fF, input edge 0.1 to 0.4 ns
+     - 0.46 to 0.57 ns
+   * - leaf (clkbuf_16)
+     - 60 fF, input edge 0.1 to 0.4 ns
+     - 0.29 to 0.42 ns
+
+A line of clkinv_16 costs 0.39 ns per mm at a spacing of 1,000 to 1,100 um and no less than 0.38 ns per mm at any spacing. The
+linear figure of 0.12 ns plus 0.66 ns/pF fits a rising output at a 0.2 ns input edge only. At the slew of its own line the inverter
+is slower, so a line costs 0.39 ns per mm rather than 0.3. An sdlclkp_4 output reaches 150 ps at tt with 47 fF.
+
+The farthest sinks, the capture registers at the east end of the north strip, lie 3.9 mm of Manhattan wire from the ``clk`` pin. A
+sink that is reached by the port buffer driving the first segment, a line of clkinv_16, one gate copy and one leaf arrives at 2.44 ns
+from 3.9 mm and at 2.07 ns from 2.9 mm. Where the copy drives the registers itself, the figures are 2.27 and 1.90 ns. With the 5% late
+derate and the port's driving cell, as sign-off counts them, the four figures are 2.63, 2.24, 2.45 and 2.06 ns. The bound leaves out
+the fanout between the line and about 300 gate copies spread over the band, which takes at least two more levels of 0.3 to 0.6 ns
+each.
+
+The latest sink of the balanced tree (release 1.0, timed on the layout of run P9, which the release run P12 rebuilt byte for byte) is ``u_bp1.rd_data[0]`` at (1666.6, 40.8) um, 2.38 mm from the pin,
+whose bound on the sign-off basis is 2.04 ns. It arrives at 3.839 ns. Its stages, timed on the routed layout and set against the same
+kind of stage at the same distance on met3, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+     - Bound
+     - Excess
+   * - port buffer
+     - 0.277 ns
+     - 0.290 ns
+     - -0.013 ns
+   * - line inverter 0 (1,486 um routed, 1,009 um on met1)
+     - 0.483 ns
+     - 0.529 ns
+     - -0.046 ns
+   * - line inverter 1 (930 um on met1, input slew 0.68 ns)
+     - 0.620 ns
+     - 0.249 ns
+     - 0.371 ns
+   * - tree node, level 0
+     - 0.350 ns
+     - 0.187 ns
+     - 0.163 ns
+   * - tree node, level 1
+     - 0.335 ns
+     - 0.255 ns
+     - 0.080 ns
+   * - tree node, level 2
+     - 0.442 ns
+     - 0.258 ns
+     - 0.184 ns
+   * - tap (27 gate copies over 800 um)
+     - 0.437 ns
+     - 0.228 ns
+     - 0.209 ns
+   * - gate copy
+     - 0.386 ns
+     - 0.457 ns
+     - -0.071 ns
+   * - delay cell (clkbuf_2)
+     - 0.211 ns
+     - none
+     - 0.211 ns
+   * - leaf
+     - 0.233 ns
+     - 0.318 ns
+     - -0.085 ns
+
+The stages take 1.00 ns more than the bound's stages, most of it because the router laid the trunk on met1 and met2. Those nets carry
+1.1 to 2.4 kOhm, which gives 0.85 ns of wire delay against 0.09 ns on met3, and the slow edges that follow. The tree's shape takes
+another 0.80 ns, since the path runs through six inverters over 3.70 mm of wire between stages against 2.38 mm in a straight line.
 
 Test
 ----

@@ -139,6 +139,26 @@ hold, overflow and DRC are judged only from the clock tree on.
      - 0 (router), clean (GDS)
      - the same layout as P9, byte for byte
      - ``p12_release.rst``
+   * - P13
+     - b16c6f8
+     - ``make signoff`` from a clean checkout of 551a379, distance-driven tree (SIGNOFF FAIL: slew on one net)
+     - +0.277
+     - 0
+     - +0.317 ss, +0.059 ff
+     - 0
+     - 0 (router), clean (GDS)
+     - 435,261 without taps and fill, 46.35% with the macros
+     - ``p13_distance_tree.rst``
+   * - P14
+     - b16c6f8
+     - ``make signoff`` from a clean checkout of 4af6117, stopped in detailed routing
+     - +0.000 (global route)
+     - not recorded
+     - +0.049 ff (global route)
+     - 0
+     - not routed
+     - not recorded
+     - ``p13_distance_tree.rst``
 
 Synthesis counts
 ----------------

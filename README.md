@@ -15,8 +15,10 @@ and its known limits.
 **The block is not signed off.** The full `signoff` run on the release run's GDS gives SIGNOFF PASS (29 checks: lock, routing, DRC,
 LVS, antennas, timing in both modes at every corner, slew, clocks, power, the power grid and IR drop, equivalence, crossings, the bench
 on RTL and netlist, coverage and mutants), and every project script passes but one: the core clock's insertion delay is 3.839 ns at
-the slow corner against 3.5 ns. Four clock-tree structures have been tried for it (runs P7, P8, P9 and P11), and it stands in
-`signoff/pending` with its figure. `runs/` records the runs.
+the slow corner against 3.5 ns. Five clock-tree structures have been tried for it (runs P7, P8, P9, P11 and P13), and it stands in
+`signoff/pending` with its figure. The fifth, built on distance from the `clk` pin, met the insertion delay on its routed layout
+(2.955 ns) but took idle power to 15.21% against 15%, and its revisions did not meet the gate for routing, so the flow keeps the tree
+of release 1.0 (`runs/p13_distance_tree.rst`). `runs/` records the runs.
 
 The RTL is frozen at commit b16c6f8 (W = 14). A later change to `rtl/` needs a reason from a report, a review or a failing test, named
 in its commit message. The changes since then are assertions only, and both kits' synthesized netlists are unchanged by them.
