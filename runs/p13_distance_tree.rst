@@ -229,11 +229,55 @@ setup +0.008 ns at ss and hold +0.015 ns at ff after the stage's repair (P12's s
 Detailed routing ended with 0 violations, and the ECO with 0 violations and no antenna net after three rounds. The ECO ended at +0.277
 ns setup at ss and +0.028 ns hold at ff on ``clk``.
 
+.. image:: p13_layout.png
+   :alt: Routed layout of run P13
+
+The picture is P13's routed layout, drawn from its GDS by ``make layout-image`` (``flow/layout_image.py``). The two spines show as the
+long horizontal lines across the east half of the band, at a quarter and three quarters of its height.
+
 ``make clock-tree`` passed: 2.464 to 2.955 ns at ss in both modes (skew 0.491 ns) and 0.955 to 1.125 ns at ff. The routed tree is 0.31 ns
 faster than global routing estimated, while the balanced tree's was 0.04 ns faster. Of the 48 nets of the spines, ribs, heads and
 strip drivers (25,435 um in all), 93% of the wire lies on met3 and met4 in the final DEF, and 44 nets keep at least 90% there. Two
 long nets do not: ``clk_spine_south_1_net`` has 626 of 903 um on met1 and met2, and ``clk_rib_0_net`` 662 of 859 um. Why the router
 put them there was not examined.
+
+The ``signoff`` run's verdict::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 14 s
+   PASS  equiv        6 of 6 items passed, 22 s
+   PASS  crossings    7 of 7 items passed, 40 s
+   PASS  antenna      1 of 1 items passed, 75 s
+   PASS  coverage     3 of 3 items passed, 113 s
+   PASS  bench        15 of 15 items passed, 128 s
+   PASS  parasitics   3 of 3 items passed, 146 s
+   FAIL  electrical   17 of 19 items passed, 149 s
+   PASS  slack        45 of 45 items passed, 149 s
+   PASS  corners      12 of 12 items passed, 150 s
+   PASS  grid         7 of 7 items passed, 151 s
+   PASS  placement    4 of 4 items passed, 153 s
+   PASS  constrained  19 of 19 items passed, 194 s
+   PASS  sdc          21 of 21 items passed, 194 s
+   PASS  clocks       10 of 10 items passed, 194 s
+   PASS  macros       7 of 7 items passed, 195 s
+   PASS  exceptions   3 of 3 items passed, 195 s
+   PASS  power        4 of 4 items passed, 215 s
+   PASS  gatesim      22 of 22 items passed, 222 s
+   PASS  routing      6 of 6 items passed, 234 s
+   PASS  rtl          6 of 6 items passed, 240 s
+   PASS  mutants      2 of 2 items passed, 287 s
+   PASS  ir           2 of 2 items passed, 317 s
+   PASS  lvs          10 of 10 items passed, 507 s
+   PASS  drc          3 of 3 items passed, 918 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL occ (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Two checks failed:
 
