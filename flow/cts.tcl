@@ -7,6 +7,7 @@ read_corner_views
 read_db $out_dir/4_5_place.odb
 read_sdc constraints/occ_func.sdc
 set_estimate_rc
+set_clock_wire_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

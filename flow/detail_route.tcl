@@ -2,13 +2,14 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/clock_nets.tcl
 read_corner_views
 read_db $out_dir/5_2_grt.odb
 set ::clock_tree_built 1
 read_sdc constraints/occ_func.sdc
 
-# Route on met1 to met4
-set_routing_layers -signal met1-$max_routing_layer -clock met1-$max_routing_layer
+# Route on met1 to met4, and the upper clock tree on met3 and met4
+set_held_routing_layers
 # The count levels off by the tenth pass, at the SRAM pins, so twenty passes
 # bound the run time.
 detailed_route -output_drc $out_dir/6_1_drt_violations.rpt -droute_end_iter 20 -verbose 1

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/clock_nets.tcl
 read_corner_views
 read_db $out_dir/6_2_fill.odb
 set ::clock_tree_built 1
@@ -23,12 +24,15 @@ report_stage_timing eco_start $out_dir/6_3_eco_start_timing.rpt
 
 # Repair slew and capacitance, setup, then hold, on the extracted wires
 remove_fillers
+set_held_routing_layers
 global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.03
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+hold_clock_cells LOCKED
 detailed_placement
+hold_clock_cells PLACED
 
 # Take up every signal wire
 # Taking up only the nets whose pins changed left a non-orthogonal wire on an
@@ -44,8 +48,12 @@ foreach net [$block getNets] {
 puts "eco: $ripped nets to route again"
 global_route -end_incremental
 
+# Route every net again in one global pass
+# The incremental pass routes the nets that it touches on any layer, so a
+# full route holds the upper clock nets to met3 and met4 again.
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/6_3_eco_congestion.rpt
+
 # Route and fill again
-set_routing_layers -signal met1-$max_routing_layer -clock met1-$max_routing_layer
 detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
 set markers 0
 if {[file exists $out_dir/6_3_eco_violations.rpt]} {

@@ -2,18 +2,20 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/clock_nets.tcl
 read_corner_views
 read_db $out_dir/5_1_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/occ_func.sdc
 set_estimate_rc
+set_clock_wire_rc
 set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Route on met1 to met4
+# Route on met1 to met4, and the upper clock tree on met3 and met4
 # Lower capacity on met1 and met2 keeps the pin layers open for the
 # detailed router, which then needs fewer repair passes.
-set_routing_layers -signal met1-$max_routing_layer -clock met1-$max_routing_layer
+set_held_routing_layers
 set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.4
 set_global_routing_layer_adjustment met3 0.2
@@ -26,7 +28,9 @@ report_stage_timing grt_initial $out_dir/5_2_grt_initial_timing.rpt
 global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 repair_timing -setup
+hold_clock_cells LOCKED
 detailed_placement
+hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_setup.rpt
 
 # Repair hold on placement wire estimates
@@ -35,7 +39,9 @@ global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_se
 global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
+hold_clock_cells LOCKED
 detailed_placement
+hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_hold.rpt
 
 # Repair antennas
@@ -52,8 +58,16 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 repair_timing -setup
+hold_clock_cells LOCKED
 detailed_placement
+hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_final.rpt
+
+# Route every net again in one pass
+# The repairs' incremental passes route the nets that they touch on any
+# layer, and a diode or a moved neighbour was enough to put upper clock nets
+# on met1 and met2, so the stage ends with a full route that holds them again.
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_2_congestion_last.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing grt $out_dir/5_2_grt_timing.rpt
