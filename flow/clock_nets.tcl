@@ -1,37 +1,96 @@
 # Clock net queries
 
 # Estimate clock wire as routed
-# The upper tree's nets are routed on met3 and met4 at double spacing. Release
-# 1.0's tree, routed again so, extracted with the max rules at 0.42 ohm and
-# 0.156 fF per um of routed wire. Per um of estimated wire the capacitance is
-# taken as 0.165 fF, which takes in the router's detours and put the latest
-# sink of that layout within 10 ps of its extraction. The met3 figures of
-# set_estimate_rc (0.239 fF/um) read that sink 0.5 ns late.
+# The figures apply to clock nets that drive no register: the upper tree, the
+# gate copies and the delay cells. Leaf nets keep the signal figures. Release
+# 1.0's tree, routed again with those nets on met3 and met4, extracted with the
+# max rules at 0.42 ohm and 0.156 fF per um of routed wire. Per um of
+# estimated wire the capacitance is taken as 0.165 fF, which takes in the
+# router's detours and put the latest sink of that layout within 10 ps of its
+# extraction. The met3 figures of set_estimate_rc (0.239 fF/um) read that sink
+# 0.5 ns late. Global-route estimates use the layer figures instead.
 proc set_clock_wire_rc {} {
   set_wire_rc -clock -resistance 4.2e-04 -capacitance 1.65e-04
 }
 
-# Hold the upper tree's nets to met3 and met4
-# The global router applies the clock layers to clock nets that drive no
-# register, which are the upper tree's. Leaf nets use every signal layer.
+# Hold the clock nets above the leaves to met3 and met4
+# The global router applies the clock layers to every clock net without a
+# register clock pin: the upper tree from the port buffer to the taps, the
+# gate copies' nets and the delay cells' nets. Leaf nets and the SRAM gates'
+# nets use every signal layer.
 proc set_held_routing_layers {} {
   global max_routing_layer
   set_routing_layers -signal met1-$max_routing_layer -clock met3-$max_routing_layer
 }
 
-# Set the placement status of every cell that drives a clock net
+# Keep the clock tree's cells in place while repairs legalize
 # Legalization that moves a clock cell puts its nets back into the router's
-# incremental pass, which may leave met3 and met4, so the tree's cells stay
-# LOCKED while the repairs legalize and return to PLACED after.
+# incremental pass. Only cells that are PLACED are locked, and only those
+# return to PLACED.
 proc hold_clock_cells {status} {
+  if {$status eq "PLACED"} {
+    foreach inst $::held_clock_cells {
+      $inst setPlacementStatus PLACED
+    }
+    set ::held_clock_cells {}
+    return
+  }
+  set ::held_clock_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        $inst setPlacementStatus $status
+        $inst setPlacementStatus LOCKED
+        lappend ::held_clock_cells $inst
         break
       }
     }
   }
+}
+
+# Report how much of the upper tree lies on met3 and met4
+# The upper tree's nets are those with the double-spacing rule. The share is
+# taken from the routed wires when there are any, else from the guides. Nets
+# under 90% are listed.
+proc report_held_wire {stage} {
+  set total 0.0
+  set held 0.0
+  set count 0
+  set low {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set lengths [dict create]
+    if {[$net getWire] ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin [$net getWire]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} continue
+          dict incr lengths [[$shape getTechLayer] getName] [expr {abs([$shape getDX] - [$shape getDY])}]
+        }
+      }
+    } else {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+      }
+    }
+    set net_total [tcl::mathop::+ 0 {*}[dict values $lengths]]
+    set net_held [expr {[dict exists $lengths met3] ? [dict get $lengths met3] : 0}]
+    set net_held [expr {$net_held + ([dict exists $lengths met4] ? [dict get $lengths met4] : 0)}]
+    set total [expr {$total + $net_total}]
+    set held [expr {$held + $net_held}]
+    incr count
+    set share [expr {$net_total > 0 ? 100.0 * $net_held / $net_total : 0.0}]
+    if {$share < 90.0} {
+      lappend low "[$net getName] [format %.0f $share]%"
+    }
+  }
+  puts "$stage: $count upper clock nets, [format %.1f [expr {$total > 0 ? 100.0 * $held / $total : 0.0}]]% on met3 and met4,\
+[llength $low] under 90%[expr {[llength $low] ? ": [join $low {, }]" : ""}]"
 }
 
 # Return the clock sink pins behind a net, through buffers and inverters

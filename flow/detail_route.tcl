@@ -20,6 +20,7 @@ if {[file exists $out_dir/6_1_drt_violations.rpt]} {
   close $handle
 }
 puts "drt: $markers violations after detailed routing"
+report_held_wire drt
 write_db $out_dir/6_1_drt.odb
 
 # Fill the rows

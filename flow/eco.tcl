@@ -49,8 +49,8 @@ puts "eco: $ripped nets to route again"
 global_route -end_incremental
 
 # Route every net again in one global pass
-# The incremental pass routes the nets that it touches on any layer, so a
-# full route holds the upper clock nets to met3 and met4 again.
+# As in the global-route stage, a full route keeps the upper clock nets'
+# guides on met3 and met4 after the incremental pass.
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/6_3_eco_congestion.rpt
 
 # Route and fill again
@@ -67,6 +67,7 @@ puts "eco: $markers violations after detailed routing"
 # The wires of the second route differ from the guides that the diodes of the
 # global-route stage were placed for, and each reroute can break another net,
 # so repair and routing repeat until the check is clean, at most four times.
+hold_clock_cells LOCKED
 for {set round 1} {$round <= 4} {incr round} {
   set violations [check_antennas]
   puts "eco: round $round, $violations nets break an antenna rule"
@@ -78,7 +79,9 @@ for {set round 1} {$round <= 4} {incr round} {
   close $handle
   puts "eco: $markers violations after antenna repair"
 }
+hold_clock_cells PLACED
 puts "eco: [check_antennas] nets break an antenna rule after the last round"
+report_held_wire eco
 
 # The tie cells' padding applies to legalization only; fill may abut them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

@@ -64,10 +64,11 @@ hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_final.rpt
 
 # Route every net again in one pass
-# The repairs' incremental passes route the nets that they touch on any
-# layer, and a diode or a moved neighbour was enough to put upper clock nets
-# on met1 and met2, so the stage ends with a full route that holds them again.
+# On an earlier tree the upper clock nets' guides fell from 87.6% to 80.8% on
+# met3 and met4 through the repair passes, and a full route restored them.
+report_held_wire grt_repaired
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_2_congestion_last.rpt
+report_held_wire grt
 
 estimate_parasitics -global_routing
 report_stage_timing grt $out_dir/5_2_grt_timing.rpt
