@@ -24,8 +24,6 @@ report_stage_timing eco_start $out_dir/6_3_eco_start_timing.rpt
 
 # Repair slew and capacitance, setup, then hold, on the extracted wires
 remove_fillers
-set_held_routing_layers
-global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.03
@@ -46,11 +44,16 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $ripped nets to route again"
-global_route -end_incremental
 
-# Route every net again in one global pass
-# As in the global-route stage, a full route keeps the upper clock nets'
-# guides on met3 and met4 after the incremental pass.
+# Route every net again, as in the global-route stage
+# With the upper clock tree held to met3 and met4, the router's incremental
+# pass stopped on congestion (GRT-0232) where a full route had none, so the
+# ECO routes globally from the start.
+set_held_routing_layers
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/6_3_eco_congestion.rpt
 
 # Route and fill again
