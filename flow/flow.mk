@@ -95,21 +95,21 @@ $(OCC_BUILD)/5_1_cts.odb: $(OCC_BUILD)/4_5_place.odb $(OCC_BUILD)/cts.inputs
 
 # Global routing and antenna repair
 $(OCC_BUILD)/grt.inputs: FORCE
-	$(call input_stamp,$@,flow/global_route.tcl flow/clock_nets.tcl)
+	$(call input_stamp,$@,flow/global_route.tcl flow/clock_nets.tcl flow/corners.tcl flow/setup.tcl)
 
 $(OCC_BUILD)/5_2_grt.odb: $(OCC_BUILD)/5_1_cts.odb $(OCC_BUILD)/grt.inputs
 	$(call run_stage,$(OCC_BUILD)/5_2_grt.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/global_route.tcl)
 
 # Detailed routing, fill and the final netlist
 $(OCC_BUILD)/drt.inputs: FORCE
-	$(call input_stamp,$@,flow/detail_route.tcl flow/clock_nets.tcl)
+	$(call input_stamp,$@,flow/detail_route.tcl flow/clock_nets.tcl flow/corners.tcl flow/setup.tcl)
 
 $(OCC_BUILD)/6_2_fill.odb: $(OCC_BUILD)/5_2_grt.odb $(OCC_BUILD)/drt.inputs
 	$(call run_stage,$(OCC_BUILD)/6_1_drt.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/detail_route.tcl)
 
 # Timing ECO on the extracted routed database, the final netlist and DEF
 $(OCC_BUILD)/eco.inputs: FORCE
-	$(call input_stamp,$@,flow/eco.tcl flow/clock_nets.tcl)
+	$(call input_stamp,$@,flow/eco.tcl flow/clock_nets.tcl flow/corners.tcl flow/setup.tcl)
 
 $(OCC_BUILD)/6_final.odb: $(OCC_BUILD)/6_2_fill.odb $(OCC_BUILD)/eco.inputs
 	$(call run_stage,$(OCC_BUILD)/6_3_eco.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/eco.tcl)
