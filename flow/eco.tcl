@@ -24,13 +24,24 @@ report_stage_timing eco_start $out_dir/6_3_eco_start_timing.rpt
 
 # Repair slew and capacitance, setup, then hold, on the extracted wires
 remove_fillers
+set_held_routing_layers
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+hold_clock_cells LOCKED
+global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.03
+
+# Repair the new nets on placement estimates
+# Nets that the repairs add have no extracted wires, and on wire-load models
+# (EST-0027) a clkbuf_1 was left driving 577 um (105 fF, 1.9 ns of slew).
+estimate_parasitics -placement
+repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-hold_clock_cells LOCKED
 detailed_placement
-hold_clock_cells PLACED
 
 # Take up every signal wire
 # Taking up only the nets whose pins changed left a non-orthogonal wire on an
@@ -45,16 +56,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $ripped nets to route again"
 
-# Route every net again, as in the global-route stage
-# With the upper clock tree held to met3 and met4, the router's incremental
-# pass stopped on congestion (GRT-0232) where a full route had none, so the
-# ECO routes globally from the start.
-set_held_routing_layers
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.4
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/6_3_eco_congestion.rpt
+# Route the changed nets, keeping every other net's guides
+# The incremental router reads the routed database's guides as overflow that
+# the global-route stage did not have, and stopped on GRT-0232 even with
+# release 1.0's settings, so it may finish congested. A full route instead
+# lengthened unchanged nets (one from 407 to 759 um) after the repairs had
+# been judged on their extracted wires.
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/6_3_eco_congestion.rpt
+hold_clock_cells PLACED
 
 # Route and fill again
 detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
