@@ -24,13 +24,6 @@ report_stage_timing eco_start $out_dir/6_3_eco_start_timing.rpt
 
 # Repair slew and capacitance, setup, then hold, on the extracted wires
 remove_fillers
-set_held_routing_layers
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.4
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
-hold_clock_cells LOCKED
-global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.03
@@ -41,6 +34,7 @@ repair_timing -hold -hold_margin 0.03
 estimate_parasitics -placement
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+hold_clock_cells LOCKED
 detailed_placement
 
 # Take up every signal wire
@@ -56,14 +50,28 @@ foreach net [$block getNets] {
 }
 puts "eco: $ripped nets to route again"
 
-# Route the changed nets, keeping every other net's guides
+# Route every net again, as in the global-route stage
 # The incremental router reads the routed database's guides as overflow that
-# the global-route stage did not have, and stopped on GRT-0232 even with
-# release 1.0's settings, so it may finish congested. A full route instead
-# lengthened unchanged nets (one from 407 to 759 um) after the repairs had
-# been judged on their extracted wires.
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/6_3_eco_congestion.rpt
+# the global-route stage did not have. It stopped on GRT-0232 even with
+# release 1.0's settings, and with the congestion allowed the detailed router
+# refused the antenna rounds' guides (DRT-0352).
+set_held_routing_layers
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/6_3_eco_congestion.rpt
+
+# Repair slew and capacitance on the new global route
+# The full route takes other detours than the extracted wires that the
+# repairs above were judged on, and one unchanged net grew from 407 to 759 um.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
+detailed_placement
+global_route -end_incremental
 hold_clock_cells PLACED
+report_held_wire eco_grt
 
 # Route and fill again
 detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
