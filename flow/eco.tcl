@@ -65,9 +65,12 @@ global_route -congestion_iterations 100 -congestion_report_file $out_dir/6_3_eco
 # Repair slew and capacitance on the new global route
 # The full route takes other detours than the extracted wires that the
 # repairs above were judged on, and one unchanged net grew from 407 to 759 um.
+# A buf_6 driving 750 um to an SRAM data pin reached 0.80 ns there while its
+# own output stayed at 0.50 ns, and only the wire-length rule splits such a
+# net, so this pass takes 600 um and a 25% slew margin.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
+repair_design -max_wire_length 600 -slew_margin 25 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 hold_clock_cells PLACED
