@@ -102,6 +102,43 @@ for {set round 1} {$round <= 4} {incr round} {
   close $handle
   puts "eco: $markers violations after antenna repair"
 }
+
+# Size up the gates on nets that the rounds leave broken
+# On run P21 an inv_1 input kept a ratio of 615 against 400 through four
+# rounds with four diodes on its net. The same cell at twice the drive has
+# twice the gate area on the same footprint, which brought that net under the
+# limit. Only nets that carry diodes are checked, since the rounds give every
+# net that they repair at least one.
+if {[check_antennas] > 0} {
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set diodes [lmap iterm [$net getITerms] { expr {[string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]} }]
+    if {[llength $diodes] == 0 || [check_antennas -net [$net getName]] == 0} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![regexp {^(sky130_fd_sc_hd__\w+)_1$} [$master getName] -> base]} continue
+      set larger [[ord::get_db] findMaster ${base}_2]
+      if {$larger eq "NULL" || [$larger getWidth] != [$master getWidth]} continue
+      $inst swapMaster $larger
+      foreach pin [$inst getITerms] {
+        set pin_net [$pin getNet]
+        if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$pin_net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$pin_net getWire]
+        }
+      }
+      incr sized
+    }
+  }
+  puts "eco: $sized gates sized up on nets that still break an antenna rule"
+  detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
+  set handle [open $out_dir/6_3_eco_violations.rpt]
+  set markers [regexp -all -line {violation type} [read $handle]]
+  close $handle
+  puts "eco: $markers violations after sizing"
+}
 hold_clock_cells PLACED
 puts "eco: [check_antennas] nets break an antenna rule after the last round"
 report_held_wire eco
