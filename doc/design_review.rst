@@ -173,8 +173,10 @@ met3 and met4, read against the requirements, the specification's clock sections
        clkinv_16 replaces the trunk and lines (specification, Clock tree). Run P8 put the copies at the leaves and run P9 above
        leaf buffers.
      - Runs P5 and P6 (``runs/p5_clock_trunk.rst``, ``runs/p6_routed.rst``); P8 and P9 (``runs/p8_gate_copies.rst``,
-       ``runs/p9_balanced_tree.rst``). Does not hold: P9 reads 3.839 ns at ss (``make clock-tree``), pending.
-     - Does not hold: 3.839 ns at ss (``make clock-tree``), pending.
+       ``runs/p9_balanced_tree.rst``). Does not hold: P9 reads 3.839 ns at ss (``make clock-tree``). Release 1.1 holds the tree's upper
+       nets to met3 and met4 (runs P21 and P22, ``runs/p21_held_tree.rst``).
+     - Does not hold: 3.839 ns at ss (``make clock-tree``), pending. The candidate P21 of the held tree reads 2.913 to 3.387 ns, and
+       its release run P22 did not finish.
    * - 21
      - P8's tree reaches its latest sink at 3.716 ns at ss at the tree stage, and 1,191 of 3,849 sinks are over 3.5 ns. The port buffer,
        the half nodes and the taps each drive 0.46 to 0.80 pF on edges of 0.5 to 0.8 ns.
@@ -386,7 +388,7 @@ met3 and met4, read against the requirements, the specification's clock sections
      - Accepted. The wire experiment that measured the held tree routed it with the same command, so its figures were taken with
        the same held set. The comments in ``flow/clock_nets.tcl`` name the held nets (commit 71990a7).
      - ``make clock-tree`` on P21 before and after its ECO.
-     - RELEASE_48
+     - Not on a release run. The release run P22 did not finish.
    * - 49
      - The fitted figures change the tree stage's padding: 90 delay cells in front of 90 leaves, against 345 in front of 334 on
        P12, so the tree that is routed is not the layout that the wire experiment extracted.
@@ -394,14 +396,14 @@ met3 and met4, read against the requirements, the specification's clock sections
      - Kept on purpose. The tree's balance is corrected at the tree stage on the figures fitted to the held wire, and the routed
        skew is judged by ``make clock-tree`` before detailed routing is trusted.
      - P21: 2.939 to 3.372 ns at the tree stage, 2.874 to 3.349 ns routed before the ECO (skew 0.474 ns).
-     - RELEASE_49
+     - Not on a release run. The release run P22 did not finish.
    * - 50
      - ``set_wire_rc -clock`` applies only to clock nets that drive no register, so the leaves keep the met2 signal figures. The
        comment said otherwise.
      - minor
      - The comment was corrected (commit 71990a7).
      - Reading of ``flow/clock_nets.tcl``.
-     - RELEASE_50
+     - Not on a release run. The release run P22 did not finish.
    * - 51
      - The global-route stage's estimate from the global route takes each layer's own figures, so its setup repairs and its report
        time the held nets at the met3 figures, about 0.5 ns slow at the latest sink. Only its hold pass on placement estimates uses
@@ -409,14 +411,14 @@ met3 and met4, read against the requirements, the specification's clock sections
      - minor
      - Not changed. The stage's clock latency is not used to judge the tree.
      - P21's global-route report: 3.019 to 3.891 ns, against 2.874 to 3.349 ns extracted after detailed routing.
-     - RELEASE_51
+     - Not on a release run. The release run P22 did not finish.
    * - 52
      - The lock took every clock cell, the leaves too, and set every one to PLACED afterwards, whatever its status had been.
      - minor
      - Only cells that were PLACED are locked and returned (commit 71990a7). The leaves stay locked, since a moved leaf takes its
        leaf net back into the router.
      - The global-route stage and ECO logs of P21: no placement failures.
-     - RELEASE_52
+     - Not on a release run. The release run P22 did not finish.
    * - 53
      - The full global route at the end of the global-route stage was justified by the incremental passes leaving met3 and met4,
        while the router's source applies the same layer range to a rerouted net. It also discards the routes that the stage's diodes
@@ -425,38 +427,38 @@ met3 and met4, read against the requirements, the specification's clock sections
      - Kept, since the stage measures it: the upper tree's guides were 73.2% on met3 and met4 after the repairs and 85.6% after the
        full route. The ECO repairs antennas on the routed wires.
      - P21's global-route log (``grt_repaired`` and ``grt`` lines).
-     - RELEASE_53
+     - Not on a release run. The release run P22 did not finish.
    * - 54
      - The ECO's antenna rounds ran with the clock cells free to move.
      - minor
      - The rounds keep them locked (commit 71990a7).
      - P21's ECO log.
-     - RELEASE_54
+     - Not on a release run. The release run P22 did not finish.
    * - 55
      - Nothing reported the routed layers of the held nets.
      - serious
      - The global-route, detailed-route and ECO stages print the upper tree's share on met3 and met4 and each net under 90%
        (``report_held_wire``).
-     - P21: 85.6% of the guides after global routing, 96.0% of the wire after detailed routing. RUN_55
-     - RELEASE_55
+     - P21: 85.6% of the guides after global routing, 96.0% of the wire after detailed routing, 89.2% after ECO E5 (three tap nets at 11 to 54%, rerouted by the ECO's last repair pass).
+     - Not on a release run. The release run P22 did not finish.
    * - 56
      - The stage reports' clock skew sets the early derated arrival against the late one, so it is not the specification's figure
        (0.713 ns in the tree stage's report against 0.431 ns from its padding).
      - note
      - Not changed. The skew is judged by ``make clock-tree``.
      - ``make clock-tree`` on P21.
-     - RELEASE_56
+     - Not on a release run. The release run P22 did not finish.
    * - 57
      - The upper nets take two tracks each on met3 and met4, whose capacity the stage already lowers by 20% and 15%, and about 340
        more held nets join them, so global routing could overflow (GRT-0183 and DRT-1231 had been seen before).
      - note
      - Not changed.
      - P21's first global route: met3 18.1% and met4 7.6% used, no overflow, and detailed routing ended with no violations.
-     - RELEASE_57
+     - Not on a release run. The release run P22 did not finish.
    * - 58
      - The global-route, detailed-route and ECO stamps leave out ``flow/setup.tcl`` and ``flow/corners.tcl``, so an incremental
        build could keep routing done with old settings.
      - minor
      - The stamps list both files (commit c7cf551). A clean build was never affected.
      - Reading of ``flow/flow.mk``.
-     - RELEASE_58
+     - Not on a release run. The release run P22 did not finish.

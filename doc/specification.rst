@@ -290,12 +290,20 @@ is why the tree has two children per node and no more than 16 taps. The leaves a
 clkbuf_16 with 16 registers within 120 um drives about 60 fF, and an sdlclkp_4 reaches 150 ps at about 48 fF. The nets from the port
 buffer to the taps are routed at double spacing, which lowers the coupling that makes up most of their capacitance.
 
+Every clock net above the leaves (the upper tree, the gate copies' nets and the delay cells' nets) is held to met3 and met4 in global
+routing, detailed routing and the ECO, whose resistance is a fifth of met1's and met2's. The tree stage estimates those nets at 0.42
+ohm and 0.165 fF per um, the figures of this tree routed so and extracted with the max rules (see the latency bound), and pads the
+leaves on that estimate. Leaf nets use every routing layer and the signal figures. Without the hold, the router laid most of the upper
+tree on met1 and met2, 18% of its wire on met3 and met4 in run P12.
+
 Skew is set by equal depth and then by delay cells in front of each leaf that arrives more than 0.35 ns before the latest sink, as far
 as the latest sink behind that leaf allows, in three rounds. The goal sits 0.25 ns inside the limit, because a leaf short by less than the
 smallest delay cell (0.19 ns) gets none.
 
-On the final layout of run P9 the sinks arrive between 3.410 and 3.839 ns at ss (skew 0.429 ns) and between 1.342 and 1.549 ns at ff,
-so the insertion delay is 0.34 ns over its limit and the skew is met. A copy of the gate at every leaf, with one tree level less
+On the final layout of run P9, which release 1.0 (run P12) rebuilt, the sinks arrive between 3.410 and 3.839 ns at ss (skew 0.429
+ns) and between 1.342 and 1.549 ns at ff, so the insertion delay is 0.34 ns over its limit and the skew is met. Those upper nets lay
+mostly on met1 and met2. With them held to met3 and met4 (candidate run P21), the sinks arrive between 2.913 and 3.387 ns at ss (skew
+0.474 ns) and between 1.128 and 1.293 ns at ff, within both limits. No release run has confirmed that figure yet. A copy of the gate at every leaf, with one tree level less
 (run P8), met the insertion delay at 3.432 ns but took idle power to 19.36% and skew to 0.687 ns. A fourth structure, 32 taps with a
 single line inverter (run P11), read 3.703 ns at the tree stage but 3.925 ns at global route even with the upper tree held to met3 and
 met4, and was taken back. The release run P12 rebuilt P9's layout from a clean checkout, with the same figures.
@@ -313,7 +321,7 @@ read it 0.5 ns slow. Moving one copy of a gate up to a tap whose loads share tha
 routed idle power came to 12.49 to 13.39%. But the spine, head and strip nets under the spacing rule routed 15% faster than the fitted
 figure and the tap, copy and leaf nets 10% slower, so the skew grew from 0.399 ns at the tree stage to 0.656 ns routed, and the ECO's
 router lengthened held nets whose pins did not change. The release attempt P20 read 2.501 to 3.177 ns at ss after its ECO, a skew of
-0.676 ns against 0.6 ns, so the balanced tree above stays in the flow. The runs documents give the alternatives tried and why they
+0.676 ns against 0.6 ns, so the balanced tree above stayed in the flow, and its upper nets were held instead (runs P21 and P22). The runs documents give the alternatives tried and why they
 were left.
 
 Latency bound
@@ -423,6 +431,10 @@ kind of stage at the same distance on met3, are:
 The stages take 1.00 ns more than the bound's stages, most of it because the router laid the trunk on met1 and met2. Those nets carry
 1.1 to 2.4 kOhm, which gives 0.85 ns of wire delay against 0.09 ns on met3, and the slow edges that follow. The tree's shape takes
 another 0.80 ns, since the path runs through six inverters over 3.70 mm of wire between stages against 2.38 mm in a straight line.
+
+Held to met3 and met4 (candidate run P21), the same tree's latest sink is a register of ``u_acs`` behind the forward gate at 3.387
+ns. From the port buffer's output to the tap's output its line, node and tap inverters take 2.06 ns, against 2.67 ns on P12's latest
+path in the table above.
 
 Test
 ----

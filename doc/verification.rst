@@ -215,8 +215,9 @@ both modes, at ss with the maximum-rule SPEF and at ff with the minimum-rule SPE
 follows ``clk`` from its port through buffers, inverters and clock gates to every flip-flop and SRAM clock pin (antenna diodes left
 out), takes the latest rising arrival at each, and reports the earliest and latest pin. It fails when either figure is over its limit in
 any mode or corner, when fewer than 3,000 sinks are found, or when a session ends without a result. It has given both verdicts. On the
-final layout of run P9 it fails at ss with 3.410 to 3.839 ns (skew 0.429 ns) and passes at ff with 1.342 to 1.549 ns (skew 0.207 ns),
-in both modes. On run P7 it read 3.423 to 4.194 ns (skew 0.771 ns) at ss.
+final layout of run P9 (release 1.0) it fails at ss with 3.410 to 3.839 ns (skew 0.429 ns) and passes at ff with 1.342 to 1.549 ns
+(skew 0.207 ns), in both modes. On the candidate P21, with the upper clock nets held to met3 and met4, it passes in both modes with
+2.913 to 3.387 ns at ss (skew 0.474 ns) and 1.128 to 1.293 ns at ff. On run P7 it read 3.423 to 4.194 ns (skew 0.771 ns) at ss.
 
 Hand-off views
 ~~~~~~~~~~~~~~

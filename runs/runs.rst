@@ -219,6 +219,26 @@ hold, overflow and DRC are judged only from the clock tree on.
      - 0 (router), clean (GDS)
      - 437,730 (``signoff`` figure)
      - ``p15_routed_estimate.rst``
+   * - P21
+     - b16c6f8
+     - candidate from P12's placement through ECO E5 of 4f6fb17 (``make clock-tree`` PASS at 2.913 to 3.387 ns; ``signoff`` electrical, slack and clocks PASS; antenna one net)
+     - +0.201
+     - 0
+     - +0.054 ff
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``p21_held_tree.rst``
+   * - P22
+     - b16c6f8
+     - ``make signoff`` from a clean clone of dbf510b, not finished: in the ECO when recorded
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 (router, detailed routing)
+     - not reached
+     - ``p21_held_tree.rst``
 
 Synthesis counts
 ----------------

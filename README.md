@@ -19,8 +19,14 @@ the slow corner against 3.5 ns. Six clock-tree structures have been tried for it
 stands in `signoff/pending` with its figure. The tree built on distance from the `clk` pin met the insertion delay on its routed
 layouts (2.955 ns on P13, 3.177 ns on P20), but P13 took idle power to 15.21% against 15%, and P20, built on clock wire figures fitted
 to extraction, with gates moved up to their taps and an ECO that routes only what it changes, met idle power but missed the skew
-(0.676 ns against 0.6 ns). So the flow keeps the tree of release 1.0 (`runs/p13_distance_tree.rst`, `runs/p15_routed_estimate.rst`).
-`runs/` records the runs.
+(0.676 ns against 0.6 ns) (`runs/p13_distance_tree.rst`, `runs/p15_routed_estimate.rst`).
+
+The flow on main (commit dbf510b and later) is a candidate for release 1.1. It keeps release 1.0's tree and holds every clock net
+above the leaves to met3 and met4, and its ECO was changed to suit (`runs/p21_held_tree.rst`). Its candidate run P21 met the
+insertion delay at 2.913 to 3.387 ns at ss with 0.474 ns of skew, idle power at 10.09%, and signoff's electrical, slack and clock
+checks, with setup +0.201 ns and hold +0.054 ns. It left one antenna net, which the ECO's last step now mends. The release run P22,
+`make signoff` from a clean clone of dbf510b, had not finished when this was written, so release 1.1 is not made and the table below
+stays release 1.0's. `runs/` records the runs.
 
 The RTL is frozen at commit b16c6f8 (W = 14). A later change to `rtl/` needs a reason from a report, a review or a failing test, named
 in its commit message. The changes since then are assertions only, and both kits' synthesized netlists are unchanged by them.
