@@ -304,7 +304,21 @@ byte for byte (``4_5_place.odb`` and ``6_2_fill.odb``), with the same logs as P2
    drt: 0 violations after detailed routing
    drt: 33 upper clock nets, 96.0% on met3 and met4, 3 under 90%: clk_root 85%, clk_node_3_12_net 84%, clk_node_3_3_net 87%
 
-When the records were written, P22 was in its ECO, past the first detailed route (0 violations) and in its antenna rounds, and it had no verdict.
+Its ECO ended at 11:00 with the sizing step at work on the same net as in P21, and its final wire's held share equals P21's::
+
+   eco: round 4, 1 nets break an antenna rule
+   eco: 1 gates sized up on nets that still break an antenna rule
+   eco: 0 violations after sizing
+   eco: 0 nets break an antenna rule after the last round
+   eco: 33 upper clock nets, 89.2% on met3 and met4, 4 under 90%: clk_root 85%, clk_node_3_13_net 54%, clk_node_3_9_net 11%, clk_node_3_1_net 53%
+   eco: setup slack ss clk 0.201 ns
+   eco: hold slack ff clk 0.044 ns
+
+The GDS and the views followed at 11:02, and the ``signoff`` run began. Beside it, outside ``make signoff`` and with their own output folders, ``scripts/clock_tree_check.sh`` read P22's final database
+and views at 2.913 to 3.387 ns at ss (skew 0.474 ns) and 1.128 to 1.293 ns at ff in both modes, a PASS, and ``signoff run --only
+antenna,electrical,slack,clocks`` passed all four checks, with setup +0.201 ns and hold +0.054 ns. These are not the release run's
+verdict, and the other checks of ``signoff`` and the project scripts were not run on P22. When the records were written, P22 had no
+verdict, and the stop that ended this work also ended the run.
 
 Stage times so far (s): synthesis 56, floorplan, grid and scan 10, global placement 631, stitch, resize and place 62, clock tree
 59, global routing 1,375 (beside the CI trial), detailed routing 1,009.

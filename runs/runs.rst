@@ -231,7 +231,7 @@ hold, overflow and DRC are judged only from the clock tree on.
      - ``p21_held_tree.rst``
    * - P22
      - b16c6f8
-     - ``make signoff`` from a clean clone of dbf510b, not finished: in the ECO when recorded
+     - ``make signoff`` from a clean clone of dbf510b, not finished: in the ``signoff`` run when recorded, after the ECO (0 router violations, 0 antenna nets)
      - not reached
      - not reached
      - not reached
