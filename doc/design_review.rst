@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements before any design work, with concrete cases worked through it, and was read again later for a
 second set of cases. Each row below gives the failing case that was shown, its severity, the fix now in the specification and the RTL,
-the test or run that covers it, and whether it holds on the release run P12 (``runs/p12_release.rst``). Bench runs are named by their
+the test or run that covers it, and whether it holds on the release run P12 of release 1.0 (``runs/p12_release.rst``) or, where the
+row names it, on the release run P23 of release 1.1 (``runs/p23_release.rst``). Bench runs are named by their
 plusargs (``test=backpressure``), and the runs of the flow by their record under ``runs/``. Rows 19 and 20 come from the first routed
 runs rather than from a reading of the plan. Rows 21 to 33 come from a separate review of the clock tree of run P8 and of the
 native-orientation floorplan, read against the requirements and the specification's clock and floorplan sections before run P9. Rows 34
@@ -23,7 +24,7 @@ met3 and met4, read against the requirements, the specification's clock sections
      - Severity
      - Fix
      - Covered by
-     - On the release run P12
+     - On a release run
    * - 1
      - A register written during row r, with rows back to back, was copied into the shadow when row r+1 started, while row r's last
        block was still in its multiply and X sum, so its last data cost, the row-end decision and its first label used the new value.
@@ -174,9 +175,9 @@ met3 and met4, read against the requirements, the specification's clock sections
        leaf buffers.
      - Runs P5 and P6 (``runs/p5_clock_trunk.rst``, ``runs/p6_routed.rst``); P8 and P9 (``runs/p8_gate_copies.rst``,
        ``runs/p9_balanced_tree.rst``). Does not hold: P9 reads 3.839 ns at ss (``make clock-tree``). Release 1.1 holds the tree's upper
-       nets to met3 and met4 (runs P21 and P22, ``runs/p21_held_tree.rst``).
-     - Does not hold: 3.839 ns at ss (``make clock-tree``), pending. The candidate P21 of the held tree reads 2.913 to 3.387 ns, and
-       its release run P22 did not finish.
+       nets to met3 and met4 (runs P21 and P23, ``runs/p21_held_tree.rst``, ``runs/p23_release.rst``).
+     - Does not hold on P12: 3.839 ns at ss (``make clock-tree``). Holds on P23: 2.913 to 3.387 ns at ss, skew
+       0.474 ns.
    * - 21
      - P8's tree reaches its latest sink at 3.716 ns at ss at the tree stage, and 1,191 of 3,849 sinks are over 3.5 ns. The port buffer,
        the half nodes and the taps each drive 0.46 to 0.80 pF on edges of 0.5 to 0.8 ns.
@@ -388,7 +389,7 @@ met3 and met4, read against the requirements, the specification's clock sections
      - Accepted. The wire experiment that measured the held tree routed it with the same command, so its figures were taken with
        the same held set. The comments in ``flow/clock_nets.tcl`` name the held nets (commit 71990a7).
      - ``make clock-tree`` on P21 before and after its ECO.
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: ``make clock-tree`` 2.913 to 3.387 ns at ss with the same held set (``runs/p23_release.rst``).
    * - 49
      - The fitted figures change the tree stage's padding: 90 delay cells in front of 90 leaves, against 345 in front of 334 on
        P12, so the tree that is routed is not the layout that the wire experiment extracted.
@@ -396,14 +397,15 @@ met3 and met4, read against the requirements, the specification's clock sections
      - Kept on purpose. The tree's balance is corrected at the tree stage on the figures fitted to the held wire, and the routed
        skew is judged by ``make clock-tree`` before detailed routing is trusted.
      - P21: 2.939 to 3.372 ns at the tree stage, 2.874 to 3.349 ns routed before the ECO (skew 0.474 ns).
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: 90 delay cells in front of 90 leaves, 2.949 to 3.380 ns at the tree stage, 0.474 ns of skew routed
+       (``runs/p23_release.rst``).
    * - 50
      - ``set_wire_rc -clock`` applies only to clock nets that drive no register, so the leaves keep the met2 signal figures. The
        comment said otherwise.
      - minor
      - The comment was corrected (commit 71990a7).
      - Reading of ``flow/clock_nets.tcl``.
-     - Not on a release run. The release run P22 did not finish.
+     - Not a run figure. P23 built 3574e2e, whose comment is the corrected one.
    * - 51
      - The global-route stage's estimate from the global route takes each layer's own figures, so its setup repairs and its report
        time the held nets at the met3 figures, about 0.5 ns slow at the latest sink. Only its hold pass on placement estimates uses
@@ -411,14 +413,15 @@ met3 and met4, read against the requirements, the specification's clock sections
      - minor
      - Not changed. The stage's clock latency is not used to judge the tree.
      - P21's global-route report: 3.019 to 3.891 ns, against 2.874 to 3.349 ns extracted after detailed routing.
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: 3.019 to 3.891 ns in the global-route report, 2.913 to 3.387 ns from ``make clock-tree``
+       (``runs/p23_release.rst``).
    * - 52
      - The lock took every clock cell, the leaves too, and set every one to PLACED afterwards, whatever its status had been.
      - minor
      - Only cells that were PLACED are locked and returned (commit 71990a7). The leaves stay locked, since a moved leaf takes its
        leaf net back into the router.
      - The global-route stage and ECO logs of P21: no placement failures.
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: no placement failure in its global-route and ECO logs (``runs/p23_release.rst``).
    * - 53
      - The full global route at the end of the global-route stage was justified by the incremental passes leaving met3 and met4,
        while the router's source applies the same layer range to a rerouted net. It also discards the routes that the stage's diodes
@@ -427,38 +430,39 @@ met3 and met4, read against the requirements, the specification's clock sections
      - Kept, since the stage measures it: the upper tree's guides were 73.2% on met3 and met4 after the repairs and 85.6% after the
        full route. The ECO repairs antennas on the routed wires.
      - P21's global-route log (``grt_repaired`` and ``grt`` lines).
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: 73.2% of the guides before the full route, 85.6% after it (``runs/p23_release.rst``).
    * - 54
      - The ECO's antenna rounds ran with the clock cells free to move.
      - minor
      - The rounds keep them locked (commit 71990a7).
      - P21's ECO log.
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: its four antenna rounds and the sizing step ended with 0 router violations and 0 antenna nets
+       (``runs/p23_release.rst``).
    * - 55
      - Nothing reported the routed layers of the held nets.
      - serious
      - The global-route, detailed-route and ECO stages print the upper tree's share on met3 and met4 and each net under 90%
        (``report_held_wire``).
      - P21: 85.6% of the guides after global routing, 96.0% of the wire after detailed routing, 89.2% after ECO E5 (three tap nets at 11 to 54%, rerouted by the ECO's last repair pass).
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: 85.6% after global routing, 96.0% after detailed routing, 89.2% after the ECO (``runs/p23_release.rst``).
    * - 56
      - The stage reports' clock skew sets the early derated arrival against the late one, so it is not the specification's figure
        (0.713 ns in the tree stage's report against 0.431 ns from its padding).
      - note
      - Not changed. The skew is judged by ``make clock-tree``.
      - ``make clock-tree`` on P21.
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: ``make clock-tree`` 0.474 ns against 0.713 ns in the tree stage's report (``runs/p23_release.rst``).
    * - 57
      - The upper nets take two tracks each on met3 and met4, whose capacity the stage already lowers by 20% and 15%, and about 340
        more held nets join them, so global routing could overflow (GRT-0183 and DRT-1231 had been seen before).
      - note
      - Not changed.
      - P21's first global route: met3 18.1% and met4 7.6% used, no overflow, and detailed routing ended with no violations.
-     - Not on a release run. The release run P22 did not finish.
+     - Holds on P23: met3 18.08% and met4 7.63% used, no overflow, 0 router violations (``runs/p23_release.rst``).
    * - 58
      - The global-route, detailed-route and ECO stamps leave out ``flow/setup.tcl`` and ``flow/corners.tcl``, so an incremental
        build could keep routing done with old settings.
      - minor
      - The stamps list both files (commit c7cf551). A clean build was never affected.
      - Reading of ``flow/flow.mk``.
-     - Not on a release run. The release run P22 did not finish.
+     - Not a run figure. P23 was a clean build, which the stamps never affected.

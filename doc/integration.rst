@@ -4,14 +4,13 @@ Integration notes
 The block ``occ`` is one flat hardened level of 2,943.54 by 1,849.60 um with seven SRAM macros inside. It routes on met1 to met4 and
 leaves met5 to you. You place it as a hard macro, connect its signal pins, drive its two clocks and two resets, and join its met4
 supply straps with met5 straps of your own. This document gives what you must provide and what you receive. Every figure names the run
-that measured it. The views of release 1.0 come from its release run P12 (commit 3c0aa99), ``make signoff`` from a clean checkout.
-That run rebuilt the layout of run P9 byte for byte (the same final DEF and netlist), so the figures below that were measured on P9
-hold for the release unchanged.
+that measured it. The views of release 1.1 come from its release run P23 (commit 3574e2e), ``make signoff`` from a clean checkout.
+Figures that name run P9 were measured on release 1.0's layout, which P12 rebuilt byte for byte, and were not measured again.
 
 The full ``signoff`` run on the database and layout of the release run gave SIGNOFF PASS. It covers routing, DRC, LVS, antennas,
-timing in both modes at every corner, slew, power, the power grid and static IR drop. Of the project's own checks, all pass but the
-core clock's insertion delay, 3.839 ns at ss against 3.5 ns (skew 0.429 ns), so the block is not signed off. The clock figures below
-are the ones that the views carry.
+timing in both modes at every corner, slew, power, the power grid and static IR drop. Every one of the project's own checks passes as
+well, the core clock's insertion delay included (2.913 to 3.387 ns at ss against 3.5 ns, skew 0.474 ns), so the block
+is signed off. The clock figures below are the ones that the views carry.
 
 Hand-off views
 --------------
@@ -29,23 +28,23 @@ views in place.
      - Built by
    * - ``occ.gds``
      - layout, with the kit's cell and SRAM layouts merged in
-     - run P12, commit 3c0aa99
+     - run P23, commit 3574e2e
    * - ``occ.lef``
      - abstract: signal pins on met2 and met3, supply pins ``VPWR`` and ``VGND`` on the met4 straps, obstructions on the wells and on
        li1 to met4
-     - run P12, commit 3c0aa99
+     - run P23, commit 3574e2e
    * - ``occ.v``, ``occ_pg.v``
      - netlist without and with supply connections, with the scan chains stitched
-     - run P12, commit 3c0aa99
+     - run P23, commit 3574e2e
    * - ``occ_ss.spef``, ``occ_ff.spef``, ``occ_tt.spef``
      - parasitics extracted by OpenRCX with the kit's maximum, minimum and nominal rules
-     - run P12, commit 3c0aa99
+     - run P23, commit 3574e2e
    * - ``occ_ss.lib``, ``occ_ff.lib``, ``occ_tt.lib``
      - timing views of the functional mode at ss 1.60 V 100 C, ff 1.95 V -40 C and tt 1.80 V 25 C
-     - run P12, commit 3c0aa99
+     - run P23, commit 3574e2e
    * - ``occ_func.sdc``, ``occ_shift.sdc``
      - constraints of the functional and the scan shift mode, as the block is timed
-     - run P12, commit 3c0aa99
+     - run P23, commit 3574e2e
 
 Each timing view comes from an OpenROAD session that loads only its own corner, so that the fast view carries fast clock-to-output
 delays. The views are written without the board's driving cell, so every arc starts at the block's pin and you time your own driver in
@@ -58,18 +57,19 @@ release into the reset synchronizers. ``scan_en`` and ``scan_mode`` carry no arc
 
 The SDC files hold the mode's constraints as the block's own timing reads them, with propagated clocks, the board's ``buf_2`` drive, a
 20 fF load and the derates. The port delays count from the clock pin of one register near the mean clock arrival at ss and ff
-(``-reference_pin``), so they apply to this netlist only. In run P9 these registers are ``u_config.rs_bias[12]$_DFFE_PP_`` on ``clk``
-and ``u_label_out.lbl_data[27]$_DFFE_PN0P_`` on ``vclk``.
+(``-reference_pin``), so they apply to this netlist only. In run P23 these registers are ``u_traceback.rank_second[7]$_DFFE_PP_`` on
+``clk`` and ``u_label_fifo.read_gray[2]$_DFFE_PN0P_`` on ``vclk`` (run P9: ``u_config.rs_bias[12]$_DFFE_PP_`` and
+``u_label_out.lbl_data[27]$_DFFE_PN0P_``).
 
-When ``flow/views.sh`` built the views of runs P9 and P12, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133 pins, two
-of them supplies), read each Liberty view back in OpenSTA (137 pins and 216 arc sets each) and read each SPEF back onto the final
-database right after writing it. On run P9 the clock-tree path arcs of the three Liberty views were compared with
+When ``flow/views.sh`` built the views of runs P9, P12 and P23, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133
+pins, two of them supplies), read each Liberty view back in OpenSTA (137 pins and 216 arc sets each) and read each SPEF back onto the
+final database right after writing it. On run P9 the clock-tree path arcs of the three Liberty views were compared with
 ``report_clock_latency`` in a session on the same database and SPEF without derates and without a driving cell, and agree to the
-picosecond at every corner. The Liberty views of the release run are the same files. Neither ``occ.gds`` nor the kit's SRAM layout holds
-a met5 or via4 shape. ``occ.gds`` is the same file on which the full ``signoff`` run of the release run checked DRC and LVS.
+picosecond at every corner. That comparison was not repeated on P23's views. Neither ``occ.gds`` nor the kit's SRAM layout holds a met5
+or via4 shape. ``occ.gds`` is the same file on which the full ``signoff`` run of the release run checked DRC and LVS.
 
 ``make views-link`` (``scripts/views_link.sh``, part of ``make signoff``) then reads the views as a top level would, each in a fresh
-session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (410,836 instances on P12), and for each corner a
+session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (409,781 instances on P23), and for each corner a
 top with one instance of ``occ`` linked to the abstract and that corner's Liberty view and timed with both clocks at its ports. On the
 release run the abstract, each timing view and the netlist name the same 131 signal pins with the same directions, and each of the 127
 signal pins other than the clocks and the two test controls carries a timing path through the view at ss, ff and tt. Nothing else was
@@ -145,10 +145,10 @@ Clocks
 ``clk`` and ``vclk`` are asynchronous, so declare them so at the top level. The block bounds its own crossing with maximum-delay
 constraints, and the timing views hold no arc between the two clocks.
 
-The insertion delays below are the clock-tree path arcs of the run P9 views, for the rising edge. They include every register and SRAM
+The insertion delays below are the clock-tree path arcs of the run P23 views, for the rising edge. They include every register and SRAM
 clock pin and assume a sharp edge at the block's pin, without derate.
 
-.. list-table:: Insertion delay in the timing views, run P9 (ns)
+.. list-table:: Insertion delay in the timing views, run P23 (ns)
    :header-rows: 1
 
    * - Corner
@@ -157,29 +157,29 @@ clock pin and assume a sharp edge at the block's pin, without derate.
      - ``vclk`` earliest
      - ``vclk`` latest
    * - ss 1.60 V 100 C
-     - 3.146
-     - 3.555
-     - 0.966
-     - 0.989
+     - 2.673
+     - 3.124
+     - 0.911
+     - 0.933
    * - tt 1.80 V 25 C
-     - 1.827
-     - 2.107
-     - 0.557
-     - 0.574
+     - 1.520
+     - 1.772
+     - 0.521
+     - 0.536
    * - ff 1.95 V -40 C
-     - 1.241
-     - 1.438
-     - 0.379
-     - 0.392
+     - 1.037
+     - 1.194
+     - 0.355
+     - 0.366
 
 The arcs are scalar, so a slow edge from your driver does not appear in them. With a ``buf_2`` at the pin, as the block's constraints
 assume, the mean arrival rises by 0.10 ns on ``clk`` and 0.11 ns on ``vclk`` at ss (run P9).
 
 The port budgets count from the mean clock arrival at the block's registers, and the port registers (97 on ``clk``, 42 on ``vclk``)
-lie within the port skew below of that mean. Both come from the clocks check of run P9's full ``signoff`` run, which measures them
+lie within the port skew below of that mean. Both come from the clocks check of run P23's full ``signoff`` run, which measures them
 with the ``buf_2`` drive and the derates, against its bar of 0.5 ns for the port skew.
 
-.. list-table:: Mean clock arrival and port skew, run P9 (ns)
+.. list-table:: Mean clock arrival and port skew, run P23 (ns)
    :header-rows: 1
 
    * - Corner
@@ -188,20 +188,20 @@ with the ``buf_2`` drive and the derates, against its bar of 0.5 ns for the port
      - ``vclk`` mean arrival
      - ``vclk`` port skew
    * - ss
-     - 3.447
-     - 0.164
-     - 1.087
-     - 0.011
+     - 2.942
+     - 0.141
+     - 1.037
+     - 0.012
    * - tt
-     - 2.004
-     - 0.089
-     - 0.625
-     - 0.008
+     - 1.669
+     - 0.067
+     - 0.592
+     - 0.009
    * - ff
-     - 1.362
-     - 0.058
-     - 0.425
-     - 0.006
+     - 1.133
+     - 0.040
+     - 0.402
+     - 0.007
 
 The port budgets are the specification's limits.
 
@@ -363,16 +363,15 @@ next table.
      - 1.80% (32.3 mV)
      - SRAM ``u_dc2``
      - 1.20% (21.7 mV)
-     - P9, full ``signoff``
+     - P23, full ``signoff``
    * - ``VGND``
      - 1.70% (30.6 mV)
      - SRAM ``u_vec0``
      - 1.30% (23.4 mV)
-     - P9, full ``signoff``
+     - P23, full ``signoff``
 
-These figures come from a static analysis at tt with the activity of the testbench's sustained workload (119.1 mW in all on run P9).
-Run P7 read 1.79% and 1.70%. The figure of the release run's full ``signoff`` run replaces them. Because the SRAM power is assumed, all
-these figures are estimates.
+These figures come from a static analysis at tt with the activity of the testbench's sustained workload (120.1 mW in all on run
+P23). Release 1.0's run P12 read 1.80% and 1.70%. Because the SRAM power is assumed, all these figures are estimates.
 
 Test
 ----
@@ -478,12 +477,12 @@ The block leaves these to you:
 
 - met5 over the whole block, for your supply grid and routing. The abstract blocks li1 to met4 over the whole outline, and the layout
   holds no met5.
-- Metal density fill. The block has filler cells in its rows but no metal fill, and the DRC of run P9 did not check density. Fill the
+- Metal density fill. The block has filler cells in its rows but no metal fill, and the DRC of run P23 did not check density. Fill the
   block's area with the rest of the chip and check density there.
 - The SRAM figures. The kit gives the SRAM a typical Liberty view only, and every corner of the block uses it. The timing of every path
   into or out of an SRAM, the clock arrival at the SRAM clock pins, the SRAM power and the IR drop therefore rest on the typical view and
   on the 8 mW assumed for each SRAM, and are estimates. The block's constraints derate the SRAM's own delays by 10% instead of 5% to
   allow for this.
-- LVS and DRC inside the SRAMs. Run P9's LVS compared 410,836 instances, 42,715 nets and 133 ports with each SRAM as a black box, and
+- LVS and DRC inside the SRAMs. Run P23's LVS compared 409,781 instances, 43,089 nets and 133 ports with each SRAM as a black box, and
   its DRC did not look inside the SRAMs. The kit's SRAM layout is merged into ``occ.gds`` and is checked only by your own chip-level DRC
   and LVS.

@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 3574e2e. Its flow, scripts, constraints and RTL are those of dbf510b, and the commits between them change only
+documents and run records. Its release run, P23, was ``make signoff`` from a clean clone of that commit with an empty build folder
+and an empty home folder, beside the locked limits: the flow from the RTL to the GDS, the hand-off views, the full ``signoff`` run and
+every project script, in 155 minutes on 8 threads (``runs/p23_release.rst``).
+
+**The block is signed off.** ``signoff`` gives SIGNOFF PASS on the release run, and every project script passes. The core clock's
+insertion delay, the one target that release 1.0 missed, is 2.913 to 3.387 ns at ss against 3.5 ns, with 0.474 ns of
+skew.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Clock wire figures: the tree stage and the global-route stage's hold repair estimate the clock nets above the leaves at 0.42 ohm
+  and 0.165 fF per um, fitted to extraction of the held wire, where release 1.0 took the met2 signal figures. On them the tree stage
+  pads 90 leaves, against 334 in release 1.0.
+- Held layers: global routing, detailed routing and the ECO's global route hold every clock net without a register clock pin (the
+  upper tree, the gate copies' nets and the delay cells' nets, about 375 nets) to met3 and met4. The 33 upper nets keep their
+  double-spacing rule. Every routing stage prints the share of the upper nets' wire on met3 and met4, and each net under 90%.
+- Locked clock cells: the clock cells that were placed stay locked while the repairs of the global-route stage and the ECO legalize,
+  its antenna rounds included.
+- The ECO was changed five times on the held layout (E1 to E5 in ``runs/p21_held_tree.rst``, E4 a trial that was not kept), and a
+  sizing step followed. It now:
+
+  - routes every net globally again after its repairs on the extracted wires, where release 1.0 routed incrementally and the held
+    layout stopped that route with GRT-0232;
+  - repairs the nets that those repairs add on placement estimates;
+  - repairs slew on the new global route in an incremental pass, with a 600 um wire limit and a 25% slew margin;
+  - as its last step, sizes up the gates whose input nets still break an antenna rule after its four antenna rounds, and routes once
+    more.
+
+- The tree's structure, its cells and its gates, the RTL, the constraints, the floorplan and the placement are release 1.0's.
+  Placement is byte for byte release 1.0's.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+On the release run P23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/occ.toml``
+     - SIGNOFF PASS, 29 checks passed, with frozen, rebuilt, levels, faults, record not applicable
+   * - setup and hold, both modes, ss, tt and ff
+     - setup +0.201 ns at ss, hold +0.054 ns at ff, +0.159 ns at tt, +0.402 ns at ss
+   * - project scripts
+     - all twelve pass: ``make xcheck``, ``make latency``, ``make scan-shift``, ``make cell-count``, ``make check-floorplan``,
+       ``make clock-tree``, ``make idle-power``, ``make views-link``, ``make bench-ihp``, ``make early-ihp``, ``make ihp-timing`` and
+       ``make ihp-netlist-bench``
+   * - clock tree
+     - pass, 2.913 to 3.387 ns at ss (skew 0.474 ns) and 1.128 to 1.293 ns at ff, in both modes
+   * - idle power
+     - pass, 10.09% of full load
+
+``.ci/run`` (``make ci`` with an empty home folder) passed on a clean checkout of 3574e2e when that commit landed, in 897 s, and in a
+clean clone of dbf510b in 13 min 28 s, beside the release run P22. The commits after 3574e2e change only documents and run records.
+
+Known limits
+~~~~~~~~~~~~
+
+- Setup at ss fell from +0.372 ns in 1.0 to +0.201 ns, because the ECO's slew repair on the new global route resized 1,465 cells
+  and added 645 buffers after routing. Hold at ff is +0.054 ns.
+- The ECO's last incremental repair pass takes three tap nets off met3 and met4: ``clk_node_3_13_net`` at 54%, ``clk_node_3_9_net``
+  at 11% and ``clk_node_3_1_net`` at 53% on P23. The insertion delay and skew above are measured with them.
+- The ECO takes up and routes every signal net again, about 57 minutes a run, so it cannot serve a metal-only change.
+- The ECO's incremental global route stopped with GRT-0232 on the held layout, which is why the ECO routes every net globally again.
+  The cause inside the router was not examined.
+- The kit gives the SRAM a typical Liberty view only. Every timing and power figure that depends on an SRAM, at every corner, is an
+  estimate, with a 10% derate on the macro's delays.
+- LVS treats the SRAMs as black boxes, and signoff's DRC did not check metal density: fill is left to the top level.
+- The IHP reference is unchanged from 1.0, and its hold miss at the fast corner (0.027 ns at ``B_ADDR[1]`` of ``u_bp0`` and
+  ``u_bp1``, timed by hand on release 1.0's netlist) stands as in 1.0.
+- ``signoff``'s own mutant check lists the transition stage's busy flag stuck at 1 as a survivor, because it strips assertions. The
+  bench's assertion on the forward gate catches it in every run.
+- No router has used the abstract, and the netlist with supply connections was not read back.
+
 Release 1.0
 -----------
 
@@ -65,8 +146,8 @@ Known limits
   board's ``buf_2`` at the pin). The timing views, without either, carry up to 3.555 ns. The skew, 0.429 ns, meets its
   0.6 ns limit. Four structures were tried (``runs/p8_gate_copies.rst``, ``runs/p9_balanced_tree.rst``, ``runs/p11_32_taps.rst``).
   After the release, a tree built on distance from the pin met the insertion delay on its routed layouts but missed idle power
-  (run P13) or the skew (run P20, 0.676 ns), so no release 1.1 was made (``runs/p13_distance_tree.rst``,
-  ``runs/p15_routed_estimate.rst``).
+  (run P13) or the skew (run P20, 0.676 ns), so that tree made no release (``runs/p13_distance_tree.rst``,
+  ``runs/p15_routed_estimate.rst``). Release 1.1 meets the limit with release 1.0's tree held to met3 and met4.
 - The kit gives the SRAM a typical Liberty view only. Every timing and power figure that depends on an SRAM, at every corner, is an
   estimate, with a 10% derate on the macro's delays.
 - LVS treats the SRAMs as black boxes, and signoff's DRC did not check metal density: fill is left to the top level.

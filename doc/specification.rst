@@ -300,13 +300,14 @@ Skew is set by equal depth and then by delay cells in front of each leaf that ar
 as the latest sink behind that leaf allows, in three rounds. The goal sits 0.25 ns inside the limit, because a leaf short by less than the
 smallest delay cell (0.19 ns) gets none.
 
-On the final layout of run P9, which release 1.0 (run P12) rebuilt, the sinks arrive between 3.410 and 3.839 ns at ss (skew 0.429
-ns) and between 1.342 and 1.549 ns at ff, so the insertion delay is 0.34 ns over its limit and the skew is met. Those upper nets lay
-mostly on met1 and met2. With them held to met3 and met4 (candidate run P21), the sinks arrive between 2.913 and 3.387 ns at ss (skew
-0.474 ns) and between 1.128 and 1.293 ns at ff, within both limits. No release run has confirmed that figure yet. A copy of the gate at every leaf, with one tree level less
-(run P8), met the insertion delay at 3.432 ns but took idle power to 19.36% and skew to 0.687 ns. A fourth structure, 32 taps with a
-single line inverter (run P11), read 3.703 ns at the tree stage but 3.925 ns at global route even with the upper tree held to met3 and
-met4, and was taken back. The release run P12 rebuilt P9's layout from a clean checkout, with the same figures.
+On the final layout of run P9, which release 1.0 (run P12) rebuilt, the sinks arrive between 3.410 and 3.839 ns at ss (skew 0.429 ns)
+and between 1.342 and 1.549 ns at ff, so the insertion delay is 0.34 ns over its limit and the skew is met. Those upper nets lay mostly
+on met1 and met2. With them held to met3 and met4 (candidate run P21), the sinks arrive between 2.913 and 3.387 ns at ss (skew 0.474
+ns) and between 1.128 and 1.293 ns at ff, within both limits. The release run P23 (release 1.1) gives the same figures. A copy of the
+gate at every leaf, with one tree level less (run P8), met the insertion delay at 3.432 ns but took idle power to 19.36% and skew to
+0.687 ns. A fourth structure, 32 taps with a single line inverter (run P11), read 3.703 ns at the tree stage but 3.925 ns at global
+route even with the upper tree held to met3 and met4, and was taken back. The release run P12 rebuilt P9's layout from a clean
+checkout, with the same figures.
 
 A fifth structure built the tree on distance rather than on a stage count (run P13): two spines of clkinv_16 along the band, clkbuf_16
 ribs off them, taps of at most 8 copies, and heads that carry the clock through the SRAM channels to the strips, with every clock net
@@ -321,8 +322,8 @@ read it 0.5 ns slow. Moving one copy of a gate up to a tap whose loads share tha
 routed idle power came to 12.49 to 13.39%. But the spine, head and strip nets under the spacing rule routed 15% faster than the fitted
 figure and the tap, copy and leaf nets 10% slower, so the skew grew from 0.399 ns at the tree stage to 0.656 ns routed, and the ECO's
 router lengthened held nets whose pins did not change. The release attempt P20 read 2.501 to 3.177 ns at ss after its ECO, a skew of
-0.676 ns against 0.6 ns, so the balanced tree above stayed in the flow, and its upper nets were held instead (runs P21 and P22). The runs documents give the alternatives tried and why they
-were left.
+0.676 ns against 0.6 ns, so the balanced tree above stayed in the flow, and its upper nets were held instead (runs P21 and P23). The
+runs documents give the alternatives tried and why they were left.
 
 Latency bound
 ~~~~~~~~~~~~~

@@ -211,25 +211,26 @@ Clock tree
 ~~~~~~~~~~
 
 ``scripts/clock_tree_check.sh`` measures the core clock's insertion delay (limit 3.5 ns) and skew (limit 0.6 ns) on the final layout in
-both modes, at ss with the maximum-rule SPEF and at ff with the minimum-rule SPEF of the hand-off views, one OpenROAD session for each. It
-follows ``clk`` from its port through buffers, inverters and clock gates to every flip-flop and SRAM clock pin (antenna diodes left
-out), takes the latest rising arrival at each, and reports the earliest and latest pin. It fails when either figure is over its limit in
-any mode or corner, when fewer than 3,000 sinks are found, or when a session ends without a result. It has given both verdicts. On the
-final layout of run P9 (release 1.0) it fails at ss with 3.410 to 3.839 ns (skew 0.429 ns) and passes at ff with 1.342 to 1.549 ns
+both modes, at ss with the maximum-rule SPEF and at ff with the minimum-rule SPEF of the hand-off views, one OpenROAD session for each.
+It follows ``clk`` from its port through buffers, inverters and clock gates to every flip-flop and SRAM clock pin (antenna diodes left
+out), takes the latest rising arrival at each, and reports the earliest and latest pin. It fails when either figure is over its limit
+in any mode or corner, when fewer than 3,000 sinks are found, or when a session ends without a result. It has given both verdicts. On
+the final layout of run P9 (release 1.0) it fails at ss with 3.410 to 3.839 ns (skew 0.429 ns) and passes at ff with 1.342 to 1.549 ns
 (skew 0.207 ns), in both modes. On the candidate P21, with the upper clock nets held to met3 and met4, it passes in both modes with
-2.913 to 3.387 ns at ss (skew 0.474 ns) and 1.128 to 1.293 ns at ff. On run P7 it read 3.423 to 4.194 ns (skew 0.771 ns) at ss.
+2.913 to 3.387 ns at ss (skew 0.474 ns) and 1.128 to 1.293 ns at ff. The release run P23 gives the same figures. On run P7 it read
+3.423 to 4.194 ns (skew 0.771 ns) at ss.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
 ``scripts/views_link.sh`` (``make views-link``) reads the hand-off views as an integrating top level would. One OpenSTA session links
-``occ.v`` against the kit's cells and the SRAM's view. Then, one OpenROAD session a corner, a top with one instance of ``occ`` is linked
-to the abstract and that corner's Liberty view and timed with both clocks at its ports and zero port delays. It fails when the link
-fails, when the abstract, the timing view and the netlist's port list differ in a pin or a direction, when a signal pin other than the
-clocks and the two test controls carries no timing path, or when a session ends without its verdict. The worst slacks that it prints are the
-view's own arcs against zero port delays, not a budget check. On run P9's views and on the release run's it passes at ss, ff and tt
-with 131 signal pins. It failed on a copy of the views whose ss Liberty renamed ``lbl_valid``, and on one whose ss Liberty lost that
-pin's arcs.
+``occ.v`` against the kit's cells and the SRAM's view. Then, one OpenROAD session a corner, a top with one instance of ``occ`` is
+linked to the abstract and that corner's Liberty view and timed with both clocks at its ports and zero port delays. It fails when the
+link fails, when the abstract, the timing view and the netlist's port list differ in a pin or a direction, when a signal pin other than
+the clocks and the two test controls carries no timing path, or when a session ends without its verdict. The worst slacks that it
+prints are the view's own arcs against zero port delays, not a budget check. On run P9's views and on those of the release runs P12 and
+P23 it passes at ss, ff and tt with 131 signal pins. It failed on a copy of the views whose ss Liberty renamed ``lbl_valid``, and on
+one whose ss Liberty lost that pin's arcs.
 
 Mutants and coverage
 --------------------

@@ -320,14 +320,16 @@ antenna,electrical,slack,clocks`` passed all four checks, with setup +0.201 ns a
 verdict, and the other checks of ``signoff`` and the project scripts were not run on P22. When the records were written, P22 had no
 verdict, and the stop that ended this work also ended the run.
 
+P23 repeated P22 from a fresh clean clone in the next session, and is recorded in ``p23_release.rst``.
+
 Stage times so far (s): synthesis 56, floorplan, grid and scan 10, global placement 631, stitch, resize and place 62, clock tree
 59, global routing 1,375 (beside the CI trial), detailed routing 1,009.
 
 Not done
 --------
 
-- P22 has no verdict. Release 1.1 is not made, the README and release notes stay on release 1.0, and ``signoff/pending`` keeps the
-  insertion-delay row.
+- P22 has no verdict. The release run of release 1.1 is P23, ``make signoff`` from a clean clone of 3574e2e, whose flow is
+  dbf510b's (``p23_release.rst``).
 - The sizing step was run on P21's final database in a session of its own, not inside P21's ECO.
 - P21 was not taken through ``signoff``'s other checks (DRC, LVS, IR drop, power and the rest). Only electrical, slack, clocks and
   antenna were run on it.

@@ -231,14 +231,24 @@ hold, overflow and DRC are judged only from the clock tree on.
      - ``p21_held_tree.rst``
    * - P22
      - b16c6f8
-     - ``make signoff`` from a clean clone of dbf510b, not finished: in the ``signoff`` run when recorded, after the ECO (0 router violations, 0 antenna nets)
-     - not reached
-     - not reached
-     - not reached
+     - ``make signoff`` from a clean clone of dbf510b, ended with its session in the ``signoff`` run, after the ECO (0 router violations, 0 antenna nets), with no verdict
+     - +0.201
      - 0
-     - 0 (router, detailed routing)
-     - not reached
+     - +0.044 ff
+     - 0
+     - 0 (router, detailed routing and ECO)
+     - not recorded
      - ``p21_held_tree.rst``
+   * - P23
+     - b16c6f8
+     - ``make signoff`` from a clean clone of 3574e2e, release 1.1 (SIGNOFF PASS, every project script passed)
+     - +0.201
+     - 0
+     - +0.044 ff
+     - 0
+     - 0 (router), clean (GDS)
+     - 449,310 (``signoff`` figure)
+     - ``p23_release.rst``
 
 Synthesis counts
 ----------------

@@ -6,16 +6,16 @@ occ,bench_first_label_latency_ns,178.133
 occ,bench_first_label_vclk_edges,3
 occ,bench_idle_end_ns,57865.5
 occ,bench_idle_start_ns,55365.5
-occ,cell_area_um2,428396
+occ,cell_area_um2,449310
 occ,core_area_um2,5.34332e+06
 occ,die_area_um2,5.44437e+06
-occ,excepted_endpoints,1476
+occ,excepted_endpoints,1508
 occ,exceptions,30
-occ,hold_slack_ns,0.043702
+occ,hold_slack_ns,0.054367
 occ,max_delays_ns,89.333
 occ,period_ns,13.333
-occ,power_mw,119.064
-occ,setup_slack_ns,0.372227
+occ,power_mw,120.125
+occ,setup_slack_ns,0.201005
 occ,synth_cells,34727
-occ,timed_endpoints,17541
-occ,wire_length_um,2.62884e+06
+occ,timed_endpoints,17557
+occ,wire_length_um,2.64154e+06
