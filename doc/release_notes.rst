@@ -61,7 +61,9 @@ On the release run P23:
      - pass, 10.09% of full load
 
 ``.ci/run`` (``make ci`` with an empty home folder) passed on a clean checkout of 3574e2e when that commit landed, in 897 s, and in a
-clean clone of dbf510b in 13 min 28 s, beside the release run P22. The commits after 3574e2e change only documents and run records.
+clean clone of dbf510b in 13 min 28 s, beside the release run P22. The commits after 3574e2e change only documents and run records, and
+``.ci/run`` passed in a clean clone of 1f9a37c in 15 min 57 s on an otherwise idle machine. ``signoff run --release`` on P23's
+database, with ``signoff/pending`` empty, gave SIGNOFF PASS (30 checks, its record check included).
 
 Known limits
 ~~~~~~~~~~~~

@@ -189,6 +189,16 @@ that leaves checks out, and it exits 0 only when every check that ran passed. ``
    ihp_netlist_bench: PASS
    signoff: SIGNOFF PASS and every project script passed
 
+The release bars
+----------------
+
+After P23, its clone was moved to 1f9a37c, which changes only documents and run records, empties ``signoff/pending`` and carries
+P23's figures in ``runs/signoff.csv``. ``signoff run signoff/occ.toml --release -j 8 --out build/signoff_runs/occ_release`` then read
+P23's database and layout with nothing open. It took 30 minutes, and its record check compared 22 figures with ``runs/signoff.csv``::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS occ: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Against P21 and P22
 -------------------
 
@@ -246,6 +256,5 @@ width at ff by 0.2 ps, because the sizing step changed one ``inv_1`` to an ``inv
 Not done
 --------
 
-- ``signoff run --release`` was not run.
 - The clock-tree path arcs of P23's Liberty views were not compared with ``report_clock_latency``, as they were on run P9.
 - ``occ_pg.v`` was not read back, and no router has used the abstract.

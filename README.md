@@ -9,11 +9,12 @@ repository is the sky130hd implementation at 75 MHz, a second source of the IHP 
 ![Routed layout of the release run P23 (metal layers)](runs/occ_layout.png)
 
 **Release 1.1 is commit 3574e2e, and the block is signed off.** Its release run, P23, is `make signoff` from a clean clone of that
-commit with an empty build folder (`runs/p23_release.rst`), and every figure below comes from it. The full `signoff` run gives
-SIGNOFF PASS (29 checks: lock, routing, DRC, LVS, antennas, timing in both modes at every corner, slew, clocks, power, the
-power grid and IR drop, equivalence, crossings, the bench on RTL and netlist, coverage and mutants), and every project script passes.
-The flow, scripts, constraints and RTL of 3574e2e are those of dbf510b. The commits between them change only documents and run
-records. `doc/release_notes.rst` says what 1.1 contains, what changed from 1.0, what was checked and its known limits.
+commit with an empty build folder (`runs/p23_release.rst`), and every figure below comes from it. The full `signoff` run gives SIGNOFF
+PASS (29 checks: lock, routing, DRC, LVS, antennas, timing in both modes at every corner, slew, clocks, power, the power grid and IR
+drop, equivalence, crossings, the bench on RTL and netlist, coverage and mutants), and every project script passes. `signoff run
+--release` on the same database, with nothing open, also gives SIGNOFF PASS. The flow, scripts, constraints and RTL of 3574e2e are
+those of dbf510b. The commits between them change only documents and run records. `doc/release_notes.rst` says what 1.1 contains, what
+changed from 1.0, what was checked and its known limits.
 
 Release 1.0 (commit 3c0aa99, release run P12) missed one target, the core clock's insertion delay (3.839 ns at the slow corner against
 3.5 ns), because the router laid most of the clock tree's upper nets on met1 and met2. Release 1.1 keeps that tree and holds every
@@ -67,7 +68,7 @@ latency script, signoff's lock, design, bench, mutant and coverage checks on the
 placement, the floorplan and scan check, the scan-shift simulation, signoff's early checks on the placed database and on the IHP
 netlist, the IHP reference synthesis with its hold repair and timing in both modes, the cell count and the bench on the IHP netlist.
 It runs the flow beside the other checks, on at most 14 threads. It took 13.5 minutes in a clean clone of dbf510b beside the release
-run P22, and 12.5 minutes in a clean clone of d9e2765 on an otherwise idle machine.
+run P22, 16 minutes in a clean clone of 1f9a37c and 12.5 minutes in a clean clone of d9e2765, each on an otherwise idle machine.
 
 | Command | What it does |
 |---|---|
