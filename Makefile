@@ -39,6 +39,7 @@ help:
 	@echo "make views       hand-off views of the routed block into build/occ/views"
 	@echo "make clock-tree  core clock insertion delay and skew on the final layout"
 	@echo "make idle-power  idle against full-load standard-cell power on the final layout"
+	@echo "make views-arcs  clock-tree arcs of the timing views against report_clock_latency"
 	@echo "make views-link  the hand-off views linked and timed in a fresh session, one corner a session"
 	@echo "make signoff     everything from the checkout to GDS, the full sign-off and every project script"
 

@@ -4,7 +4,7 @@ OCC_BUILD ?= build/occ
 OCC_IHP_BUILD ?= build/occ_ihp
 SCAN_ODB ?= $(OCC_BUILD)/4_5_place.odb
 
-.PHONY: xcheck scan-shift cell-count latency idle-power clock-tree views-link w-smooth-proof
+.PHONY: xcheck scan-shift cell-count latency idle-power clock-tree views-arcs views-link w-smooth-proof
 
 # Four-state outputs after reset, RTL in Icarus
 xcheck:
@@ -29,6 +29,10 @@ idle-power: $(OCC_BUILD)/6_final.odb $(OCC_BUILD)/views
 # Core clock insertion delay and skew on the final layout
 clock-tree: $(OCC_BUILD)/6_final.odb $(OCC_BUILD)/views
 	scripts/clock_tree_check.sh $< $(OCC_BUILD)/views
+
+# Clock-tree arcs of the timing views against report_clock_latency
+views-arcs: $(OCC_BUILD)/6_final.odb $(OCC_BUILD)/views
+	OUT_DIR=$(OCC_BUILD) scripts/views_arcs.sh $< $(OCC_BUILD)/views
 
 # Hand-off views linked and timed in fresh sessions, one corner a session
 views-link: $(OCC_BUILD)/views
