@@ -41,6 +41,7 @@ help:
 	@echo "make idle-power  idle against full-load standard-cell power on the final layout"
 	@echo "make views-arcs  clock-tree arcs of the timing views against report_clock_latency"
 	@echo "make views-link  the hand-off views linked and timed in a fresh session, one corner a session"
+	@echo "make pg-netlist  the netlist with supply pins linked and compared with occ.v and the final database"
 	@echo "make signoff     everything from the checkout to GDS, the full sign-off and every project script"
 
 # Reference model

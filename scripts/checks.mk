@@ -4,7 +4,7 @@ OCC_BUILD ?= build/occ
 OCC_IHP_BUILD ?= build/occ_ihp
 SCAN_ODB ?= $(OCC_BUILD)/4_5_place.odb
 
-.PHONY: xcheck scan-shift cell-count latency idle-power clock-tree views-arcs views-link w-smooth-proof
+.PHONY: xcheck scan-shift cell-count latency idle-power clock-tree views-arcs views-link pg-netlist w-smooth-proof
 
 # Four-state outputs after reset, RTL in Icarus
 xcheck:
@@ -37,6 +37,10 @@ views-arcs: $(OCC_BUILD)/6_final.odb $(OCC_BUILD)/views
 # Hand-off views linked and timed in fresh sessions, one corner a session
 views-link: $(OCC_BUILD)/views
 	OUT_DIR=$(OCC_BUILD) scripts/views_link.sh
+
+# Netlist with supply pins linked and compared with occ.v and the database
+pg-netlist: $(OCC_BUILD)/6_final.odb $(OCC_BUILD)/views
+	OUT_DIR=$(OCC_BUILD) scripts/pg_netlist.sh $< $(OCC_BUILD)/views
 
 # Equivalence of the W_SMOOTH reload mutant, about 21 minutes
 w-smooth-proof:
