@@ -232,6 +232,24 @@ prints are the view's own arcs against zero port delays, not a budget check. On 
 P23 it passes at ss, ff and tt with 131 signal pins. It failed on a copy of the views whose ss Liberty renamed ``lbl_valid``, and on
 one whose ss Liberty lost that pin's arcs.
 
+Abstract routing trial
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/abstract_route.sh`` (``make abstract-route``) shows that a router can reach the pins and supply straps of the abstract
+``occ.lef``. One OpenROAD session on two threads reads the kit's LEF and the abstract, writes a top with one instance of ``occ`` into
+``build/abstract_route/``, and places the block as a fixed macro with a margin of twice the least common multiple of the track
+pitches, so that its pins stay on the top's tracks. The signal pins are grouped by edge and layer, and from each group every n-th pin
+along the edge is taken, with n chosen for about twelve pins a group, together with the group's last pin and both clock pins. Their
+top pins go on the north and south die edges only, so that the routes to the side pins turn and change layer in the margin. The top's
+met5 straps of both nets run across the block at the positions of the integration notes, with vias onto the block's met4 supply pins.
+The top is then routed globally and in detail on met2 to met5.
+
+The script fails when detailed routing ends with a violation, when the router warns about a pin of the block or finds no access point
+on one, when a chosen net does not join its top pin to the block's pin in the routed shapes, when a feed point of
+``signoff/occ_supply.toml`` has no via onto a block pin of its own net, when OpenROAD finds a supply grid unconnected, or when a chosen
+or supply pin of the abstract differs from the same pin in the final database. For each unfed feed point it prints the met4 shape
+of the database under it. It checks no layout of the block itself.
+
 Mutants and coverage
 --------------------
 

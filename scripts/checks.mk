@@ -4,7 +4,7 @@ OCC_BUILD ?= build/occ
 OCC_IHP_BUILD ?= build/occ_ihp
 SCAN_ODB ?= $(OCC_BUILD)/4_5_place.odb
 
-.PHONY: xcheck scan-shift cell-count latency idle-power clock-tree views-arcs views-link pg-netlist w-smooth-proof
+.PHONY: xcheck scan-shift cell-count latency idle-power clock-tree views-arcs views-link pg-netlist abstract-route w-smooth-proof
 
 # Four-state outputs after reset, RTL in Icarus
 xcheck:
@@ -41,6 +41,10 @@ views-link: $(OCC_BUILD)/views
 # Netlist with supply pins linked and compared with occ.v and the database
 pg-netlist: $(OCC_BUILD)/6_final.odb $(OCC_BUILD)/views
 	OUT_DIR=$(OCC_BUILD) scripts/pg_netlist.sh $< $(OCC_BUILD)/views
+
+# Trial top level routed to the abstract, with met5 straps onto its supply pins
+abstract-route: $(OCC_BUILD)/6_final.odb $(OCC_BUILD)/views
+	scripts/abstract_route.sh $< $(OCC_BUILD)/views
 
 # Equivalence of the W_SMOOTH reload mutant, about 21 minutes
 w-smooth-proof:
