@@ -20,6 +20,12 @@ foreach net_name {VPWR VGND} offset {0.0 90.0} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "met4" || [$box getWireShapeType] ne "STRIPE"} continue
       if {[$box getDY] < [$box getDX]} continue
+
+      # Skip the short pieces between the core stripes and the SRAM rings
+      # The abstract writes them as obstructions rather than supply pins, so a
+      # top level can't feed them. Each is about 30 um long, and the stripes
+      # that run through the core are more than four times the strap pitch.
+      if {[$box getDY] < $met5_pitch * $dbu} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       for {set y [expr {$first_y + $offset}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $met5_pitch}]} {
         if {$y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {

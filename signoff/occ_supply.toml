@@ -388,12 +388,6 @@ sources.VPWR = [
   ["met4", 52.460, 1315.880]
 ]
 sources.VGND = [
-  ["met4", 667.250, 505.880],
-  ["met4", 75.230, 505.880],
-  ["met4", 2124.530, 505.880],
-  ["met4", 1532.510, 505.880],
-  ["met4", 1395.890, 505.880],
-  ["met4", 803.870, 505.880],
   ["met4", 2898.710, 145.880],
   ["met4", 2898.710, 325.880],
   ["met4", 2898.710, 505.880],
