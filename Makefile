@@ -42,6 +42,7 @@ help:
 	@echo "make views-arcs  clock-tree arcs of the timing views against report_clock_latency"
 	@echo "make views-link  the hand-off views linked and timed in a fresh session, one corner a session"
 	@echo "make pg-netlist  the netlist with supply pins linked and compared with occ.v and the final database"
+	@echo "make abstract-route  a trial top level routed to the abstract, with met5 straps onto the supply pins"
 	@echo "make signoff     everything from the checkout to GDS, the full sign-off and every project script"
 
 # Reference model
@@ -65,7 +66,7 @@ early-ihp: $(OCC_IHP_BUILD)/1_synth.v
 
 # Full sign-off: every level from the checkout to GDS, the command, and the
 # project's own scripts. Only SIGNOFF PASS with every script passing counts.
-SIGNOFF_SCRIPTS := xcheck latency scan-shift cell-count check-floorplan clock-tree idle-power views-link bench-ihp early-ihp ihp-timing ihp-netlist-bench
+SIGNOFF_SCRIPTS := xcheck latency scan-shift cell-count check-floorplan clock-tree idle-power views-link views-arcs pg-netlist abstract-route bench-ihp early-ihp ihp-timing ihp-netlist-bench
 
 signoff: gds views
 	@status=0; mkdir -p $(RUNS); \

@@ -232,6 +232,30 @@ prints are the view's own arcs against zero port delays, not a budget check. On 
 P23 it passes at ss, ff and tt with 131 signal pins. It failed on a copy of the views whose ss Liberty renamed ``lbl_valid``, and on
 one whose ss Liberty lost that pin's arcs.
 
+Clock arcs of the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/views_arcs.sh`` (``make views-arcs``) compares the clock-tree path arcs of ``occ_ss.lib``, ``occ_tt.lib`` and ``occ_ff.lib``
+with ``report_clock_latency`` on the final database. Each corner runs in an OpenROAD session of its own, set up as ``flow/views.tcl``
+sets up the session that wrote that view: the corner's cell Liberty and the SRAM view only, the view's SPEF, the functional mode
+without the board's driving cell, and no derate. The Liberty reader fails on any text it can't parse. The script pairs the earliest and
+latest arcs of ``clk`` and ``vclk``, rise and fall, with the report (24 pairs) and fails when any pair differs by more than 0.01 ps,
+the precision that the views print. On run P21's views the largest difference was 0.005 ps. It failed on a copy of ``occ_tt.lib``
+whose ``vclk`` latest rise arc was raised by 0.02 ps, and a session with the derates left in read up to 156 ps apart.
+
+Supply netlist read back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/pg_netlist.sh`` (``make pg-netlist``) reads ``occ_pg.v`` in OpenROAD against the kit's tech and cell LEF and the SRAM's LEF,
+so that the supply pins are real pins. Every power pin (``VPWR``, ``VPB``, the SRAM's ``vccd1``) must sit on the net of port ``VPWR``
+and every ground pin (``VGND``, ``VNB``, ``vssd1``) on that of ``VGND``, and no signal pin may sit on either. It then compares every
+instance, master and pin connection with ``occ.v`` and with the final database. An instance that only one netlist holds is accepted
+only when its cell has no signal pin (fill and taps). Two naming rules of the writer are allowed: an open pin appears as a net of its
+own with ``_NC`` in its name, and brackets in a net name that is not a bus bit are escaped. On run P21's views it linked 1,559,692
+supply pins, half on each rail, and compared 149,574 signal connections with ``occ.v`` and 1,709,266 pin connections with the
+database, with no difference. It failed on a copy of ``occ_pg.v`` with one ``nand2_1`` ground pin tied to ``VPWR``, and on one with
+a signal connection moved to another net.
+
 Abstract routing trial
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -80,6 +80,8 @@ run P22, 16 minutes in a clean clone of 1f9a37c and 12.5 minutes in a clean clon
 | `make signoff` | everything above from a clean checkout, the full `signoff` run and every project script |
 | `make clock-tree`, `make idle-power`, `make latency` | the project's own checks of targets that `signoff` does not measure |
 | `make views-link` | the hand-off views linked and timed in fresh sessions, one corner a session |
+| `make views-arcs` | the clock-tree arcs of the timing views against `report_clock_latency` on the final database, one corner a session |
+| `make pg-netlist` | `occ_pg.v` linked with its supply pins and compared with `occ.v` and the final database |
 | `make abstract-route` | a trial top level routed to the abstract, with met5 straps onto the block's supply pins |
 | `make ihp-synth`, `make ihp-timing` | the IHP reference netlist with its hold repair, and its pre-layout timing in both modes |
 | `make port-counts` | both kits' instance counts into the port record |
