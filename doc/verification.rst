@@ -274,6 +274,12 @@ on one, when a chosen net does not join its top pin to the block's pin in the ro
 or supply pin of the abstract differs from the same pin in the final database. For each unfed feed point it prints the met4 shape
 of the database under it. It checks no layout of the block itself.
 
+Its first run, on run P21's views, routed 35 nets without a violation and fed every ``VPWR`` feed point, but only 315 of 321 on
+``VGND``. The six others lay on the 29 um stripe pieces that join the core stripes to the south SRAM rings, which the abstract writes
+as obstructions. ``scripts/supply_sources.tcl`` now leaves such pieces out, and the script passes on the same views. It failed on a
+copy of ``occ.lef`` whose ``clk`` pin was moved 0.34 um off its met3 track (the router warned ``DRT-0419``, and the pin differed from
+the database), on a copy whose ``VGND`` pin lost its shapes above y = 1,000 um, and with the straps moved 10 um south.
+
 Mutants and coverage
 --------------------
 
