@@ -63,17 +63,24 @@ The SDC files hold the mode's constraints as the block's own timing reads them, 
 
 When ``flow/views.sh`` built the views of runs P9, P12 and P23, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133
 pins, two of them supplies), read each Liberty view back in OpenSTA (137 pins and 216 arc sets each) and read each SPEF back onto the
-final database right after writing it. On run P9 the clock-tree path arcs of the three Liberty views were compared with
-``report_clock_latency`` in a session on the same database and SPEF without derates and without a driving cell, and agree to the
-picosecond at every corner. That comparison was not repeated on P23's views. Neither ``occ.gds`` nor the kit's SRAM layout holds a met5
+final database right after writing it. ``make views-arcs`` compares the clock-tree path arcs of the three Liberty views with
+``report_clock_latency`` on the final database and each view's SPEF, one corner a session, without derates and without a driving
+cell. On run P21's views, whose clock tree and arcs are release 1.1's, all 24 arcs agree within 0.005 ps. Neither ``occ.gds`` nor the kit's SRAM layout holds a met5
 or via4 shape. ``occ.gds`` is the same file on which the full ``signoff`` run of the release run checked DRC and LVS.
 
 ``make views-link`` (``scripts/views_link.sh``, part of ``make signoff``) then reads the views as a top level would, each in a fresh
 session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (409,781 instances on P23), and for each corner a
 top with one instance of ``occ`` linked to the abstract and that corner's Liberty view and timed with both clocks at its ports. On the
 release run the abstract, each timing view and the netlist name the same 131 signal pins with the same directions, and each of the 127
-signal pins other than the clocks and the two test controls carries a timing path through the view at ss, ff and tt. Nothing else was
-checked on the views: ``occ_pg.v`` was not read back, and no router has used the abstract.
+signal pins other than the clocks and the two test controls carries a timing path through the view at ss, ff and tt.
+
+``make pg-netlist`` reads ``occ_pg.v`` back against the kit's LEF and the SRAM's LEF, checks that every cell's and macro's supply pins
+sit on ``VPWR`` and ``VGND`` as the cell expects, and compares every instance and connection with ``occ.v`` and the final database. On
+run P21's views it found all 1,559,692 supply pins on their own rail and no difference in 409,781 instances. ``make abstract-route``
+places the abstract in a larger trial die, routes 35 of its signal pins (both clocks among them) to the die's own pins, drops vias
+from met5 straps onto its supply pins at the IR-drop check's feed points, and reports the detailed router's violations. On run P21's
+views it routed without a violation and fed every feed point, once the feed points had left out the short stripe pieces at the SRAM
+rings that the abstract writes as obstructions. Route to the supply pins on the long met4 stripes, not onto those pieces.
 
 To try the stage on another database, run ``flow/views.sh`` with ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR`` set. With
 ``VIEWS_PARASITICS=estimate`` the parasitics come from the global routing instead of extraction, which lets you run it before detailed
@@ -342,7 +349,11 @@ their margins your straps cross no block strap. The feed points regenerated from
      - 385
    * - ``VGND``
      - 145.88, then every 180 um to 1,765.88 (10 straps)
-     - 321
+     - 315
+
+The ``VGND`` strap at y = 505.88 um also crosses six short pieces that join the core stripes to the south macro row's rings. The
+abstract writes those pieces as obstructions, so put no via on them. The feed points leave them out from this release on, and the
+IR-drop figures below were taken with them in (321 feed points on ``VGND``).
 
 With a coarser met5 grid or other positions, parts of the block lie farther from a feed point, its drop rises above the figures below
 and they no longer hold. The block's IR drop must then be run again with your crossings.
