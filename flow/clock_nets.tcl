@@ -25,8 +25,10 @@ proc set_held_routing_layers {} {
 
 # Keep the clock tree's cells in place while repairs legalize
 # Legalization that moves a clock cell puts its nets back into the router's
-# incremental pass. Only cells that are PLACED are locked, and only those
-# return to PLACED.
+# incremental pass, which has laid such nets on met1 and met2. The diodes on
+# clock nets are held too: on run P25 one moved by a row and took
+# clk_node_3_9_net's guides to 50% on met3 and met4. Only cells that are
+# PLACED are locked, and only those return to PLACED.
 proc hold_clock_cells {status} {
   if {$status eq "PLACED"} {
     foreach inst $::held_clock_cells {
@@ -38,14 +40,65 @@ proc hold_clock_cells {status} {
   set ::held_clock_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set diode [string match *__diode_* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      if {($diode || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
         $inst setPlacementStatus LOCKED
         lappend ::held_clock_cells $inst
         break
       }
     }
   }
+}
+
+# Record the guides of every clock net and the places of its cells
+proc save_clock_guides {} {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set guides [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]
+    }]
+    set places [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getInst] getLocation] }]
+    dict set saved [$net getName] [list $guides $places]
+  }
+  return $saved
+}
+
+# Put back the guides of clock nets whose cells did not move
+# The incremental router reroutes nets around the congestion that new cells
+# bring, clock nets among them, and such a reroute does not keep them on met3
+# and met4: on run P26 the last repair pass took clk_node_3_12_net from 80%
+# to 19% there without any change to its cells. Their guides from the full
+# route still fit their pins, so they are put back.
+proc restore_clock_guides {saved} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name entry} $saved {
+    lassign $entry guides places
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set now [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getInst] getLocation] }]
+    if {$now ne $places} continue
+    set current [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]
+    }]
+    if {$current eq $guides} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x_min y_min x_max y_max to_term
+      set box [odb::Rect]
+      $box init $x_min $y_min $x_max $y_max
+      set created [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $created setIsConnectedToTerm $to_term
+    }
+    incr restored
+  }
+  puts "clock guides: $restored nets put back to their guides before the pass"
 }
 
 # Report how much of the upper tree lies on met3 and met4

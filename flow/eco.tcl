@@ -11,96 +11,147 @@ set_estimate_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Extract each corner with its own rules
+# Extract both corners and keep the router's wires
+# Extraction rewrites each wire in driver order and joins its segments into
+# paths that turn at points with a wire extension. The detailed router reads
+# such a turn as one diagonal segment and stops (DRT-1010), so every wire is
+# copied before extraction and put back after it.
+proc extract_corners {prefix} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend copies $net $copy
+  }
+  foreach {corner rules} {ss max ff min} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef ${prefix}_$corner.spef
+  }
+  foreach {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Count the violation markers of the last detailed route
+proc count_markers {} {
+  global out_dir
+  if {![file exists $out_dir/6_3_eco_violations.rpt]} { return 0 }
+  set handle [open $out_dir/6_3_eco_violations.rpt]
+  set markers [regexp -all -line {violation type} [read $handle]]
+  close $handle
+  return $markers
+}
+
+# Count the nets that carry no wire
+proc count_open_nets {} {
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr open
+    }
+  }
+  return $open
+}
+
+# Extract the routed database
 define_process_corner -ext_model_index 0 X
-foreach {corner rules} {ss max ff min} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $out_dir/6_3_eco_$corner.spef
-}
-foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/6_3_eco_$corner.spef
-}
+extract_corners $out_dir/6_3_eco
 report_stage_timing eco_start $out_dir/6_3_eco_start_timing.rpt
 
-# Repair slew and capacitance, setup, then hold, on the extracted wires
+# Record the cells before the repairs
 remove_fillers
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+# The margins lift the few endpoints under 0.40 ns of setup and 0.05 ns of
+# hold. With a 0.03 ns hold margin, trial E6 ended at 0.038 ns on vclk at ff.
+global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
-repair_timing -setup
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.40
+repair_timing -hold -hold_margin 0.05
 
 # Repair the new nets on placement estimates
 # Nets that the repairs add have no extracted wires, and on wire-load models
 # (EST-0027) a clkbuf_1 was left driving 577 um (105 fF, 1.9 ns of slew).
 estimate_parasitics -placement
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-hold_clock_cells LOCKED
-detailed_placement
 
-# Take up every signal wire
-# Taking up only the nets whose pins changed left a non-orthogonal wire on an
-# unchanged net after the incremental steps, and the router stopped on it
-# (DRT-1010), so the router starts again from the guides.
-set ripped 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr ripped
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+  if {[[$inst getMaster] getName] eq [lindex [dict get $places $name] 0]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "eco: $ripped nets to route again"
-
-# Route every net again, as in the global-route stage
-# The incremental router reads the routed database's guides as overflow that
-# the global-route stage did not have. It stopped on GRT-0232 even with
-# release 1.0's settings, and with the congestion allowed the detailed router
-# refused the antenna rounds' guides (DRT-0352).
-set_held_routing_layers
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.4
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/6_3_eco_congestion.rpt
-
-# Repair slew and capacitance on the new global route
-# The full route takes other detours than the extracted wires that the
-# repairs above were judged on, and one unchanged net grew from 407 to 759 um.
-# A buf_6 driving 750 um to an SRAM data pin reached 0.80 ns there while its
-# own output stayed at 0.50 ns, and only the wire-length rule splits such a
-# net, so this pass takes 600 um and a 25% slew margin.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -max_wire_length 600 -slew_margin 25 -cap_margin 10
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental
-hold_clock_cells PLACED
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Count the changes
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $places $name] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  } elseif {[$inst getLocation] ne $location} {
+    incr moved
+  }
+}
+set removed 0
+dict for {name place} $places {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "eco: $added buffers added, $resized cells resized, $moved moved, $removed removed"
+
+# Route globally only the nets that the repairs changed
+# The router takes every wire left in the database as used track and frees a
+# net's track only when it reroutes that net itself. Wires taken up by the
+# script beforehand stay counted, which is how the previous ECO overflowed
+# (GRT-0232), so every unchanged wire is kept and the router clears the rest.
+set_held_routing_layers
+global_route -end_incremental -congestion_report_file $out_dir/6_3_eco_congestion.rpt
+set rerouted [count_open_nets]
+puts "eco: $rerouted nets to route again, every other net keeps its wires"
 report_held_wire eco_grt
 
-# Route and fill again
+# Route the changed nets
 detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
-set markers 0
-if {[file exists $out_dir/6_3_eco_violations.rpt]} {
-  set handle [open $out_dir/6_3_eco_violations.rpt]
-  set markers [regexp -all -line {violation type} [read $handle]]
-  close $handle
-}
-puts "eco: $markers violations after detailed routing"
+puts "eco: [count_markers] violations after detailed routing, [count_open_nets] nets without wires"
 
 # Repair antennas on the routed wires
-# The wires of the second route differ from the guides that the diodes of the
-# global-route stage were placed for, and each reroute can break another net,
-# so repair and routing repeat until the check is clean, at most four times.
+# Each reroute can break another net, so repair and routing repeat until
+# the check is clean, at most four times.
 hold_clock_cells LOCKED
 for {set round 1} {$round <= 4} {incr round} {
   set violations [check_antennas]
   puts "eco: round $round, $violations nets break an antenna rule"
   if {$violations == 0} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
-  set handle [open $out_dir/6_3_eco_violations.rpt]
-  set markers [regexp -all -line {violation type} [read $handle]]
-  close $handle
-  puts "eco: $markers violations after antenna repair"
+  puts "eco: [count_markers] violations after antenna repair"
 }
 
 # Size up the gates on nets that the rounds leave broken
@@ -134,10 +185,7 @@ if {[check_antennas] > 0} {
   }
   puts "eco: $sized gates sized up on nets that still break an antenna rule"
   detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
-  set handle [open $out_dir/6_3_eco_violations.rpt]
-  set markers [regexp -all -line {violation type} [read $handle]]
-  close $handle
-  puts "eco: $markers violations after sizing"
+  puts "eco: [count_markers] violations after sizing"
 }
 hold_clock_cells PLACED
 puts "eco: [check_antennas] nets break an antenna rule after the last round"

@@ -45,9 +45,9 @@ hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_hold.rpt
 
 # Repair antennas
-# The ECO routes every net again, and the new wires reached up to twice the
-# ratio where the diodes had been placed for a margin of 30%, so the diodes go
-# in for half the limit.
+# The full route below changes the guides that the diodes are placed for, so
+# they go in for half the limit. The detailed-route stage repairs what is left
+# on the routed wires.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50
 check_placement -verbose
 
@@ -68,6 +68,23 @@ global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_fi
 # met3 and met4 through the repair passes, and a full route restored them.
 report_held_wire grt_repaired
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_2_congestion_last.rpt
+report_held_wire grt_routed
+
+# Repair slew, capacitance and setup on the final guides
+# Release 1.1 ended the stage with the full route above, which left 65 pins
+# over the slew limit on its own guides, and 51 of them were still over
+# after detailed routing. The clock nets keep the full route's guides.
+set clock_guides [save_clock_guides]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
+repair_timing -setup
+hold_clock_cells LOCKED
+detailed_placement
+hold_clock_cells PLACED
+global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_repaired.rpt
+report_held_wire grt_incremental
+restore_clock_guides $clock_guides
 report_held_wire grt
 
 estimate_parasitics -global_routing
