@@ -249,6 +249,46 @@ hold, overflow and DRC are judged only from the clock tree on.
      - 0 (router), clean (GDS)
      - 449,310 (``signoff`` figure)
      - ``p23_release.rst``
+   * - P24
+     - b16c6f8
+     - global routing from P23's clock tree, stopped in its last repair (EST-0104)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not routed
+     - not recorded
+     - ``p24_repair_before_routing.rst``
+   * - P25
+     - b16c6f8
+     - global routing from P23's clock tree, stopped in detailed routing (a moved diode took a clock net off met3 and met4)
+     - +0.010 (global-route estimate)
+     - not judged
+     - +0.017 ff (global-route estimate)
+     - 0
+     - not routed
+     - not recorded
+     - ``p24_repair_before_routing.rst``
+   * - P26
+     - b16c6f8
+     - global routing with the diodes on clock nets held, stopped in detailed routing (three tap nets rerouted off met3 and met4)
+     - +0.008 (global-route estimate)
+     - not judged
+     - +0.011 ff (global-route estimate)
+     - 0
+     - not routed
+     - not recorded
+     - ``p24_repair_before_routing.rst``
+   * - P27
+     - b16c6f8
+     - ``make views`` with the release 1.2 flow, judged with ``signoff`` antenna, electrical, slack and clocks and the project's scripts
+     - +0.442
+     - 0
+     - +0.079
+     - 0
+     - 0 (router, detailed routing and ECO)
+     - 431,428
+     - ``p24_repair_before_routing.rst``
 
 Synthesis counts
 ----------------

@@ -11,15 +11,24 @@ repository is the sky130hd implementation at 75 MHz, a second source of the IHP 
 **Release 1.1 is commit 3574e2e, and the block is signed off.** Its release run, P23, is `make signoff` from a clean clone of that
 commit with an empty build folder (`runs/p23_release.rst`), and every figure below comes from it. The full `signoff` run gives SIGNOFF
 PASS (29 checks: lock, routing, DRC, LVS, antennas, timing in both modes at every corner, slew, clocks, power, the power grid and IR
-drop, equivalence, crossings, the bench on RTL and netlist, coverage and mutants), and every project script passes. `signoff run
---release` on the same database, with nothing open, also gives SIGNOFF PASS. The flow, scripts, constraints and RTL of 3574e2e are
+drop, equivalence, crossings, the bench on RTL and netlist, coverage and mutants), and every project script of that commit passes. `signoff run
+--release` on the same database, with nothing open at that commit, also gives SIGNOFF PASS. The flow, scripts, constraints and RTL of 3574e2e are
 those of dbf510b. The commits between them change only documents and run records. `doc/release_notes.rst` says what 1.1 contains, what
 changed from 1.0, what was checked and its known limits.
+
+The flow on main is the candidate for release 1.2 and has no release run yet. It repairs slew, capacitance and setup on the last
+global route, repairs antennas on the routed wires in the detailed-route stage, and runs an ECO that keeps every wire it does not
+change (`runs/p24_repair_before_routing.rst`). Its candidate run P27 gave setup +0.442 ns, hold +0.079 ns, an ECO of 33 resized cells
+and 14 buffers in 19 minutes, and a routed cell area of 431,428 um², and `make clock-tree`, `make idle-power` and `signoff`'s
+antenna, electrical, slack and clocks checks passed on it. Two of its targets are missed and stand in `signoff/pending`: nine of the
+33 upper clock nets lie under 90% on met3 and met4, and the ECO's detailed router re-lays 259 nets that the ECO did not change. The
+release run of this flow is `make signoff` from a clean clone. Until it passes, release 1.1 is what is signed off, and you build it
+from its commit: check out 3574e2e in a clean clone and run `make signoff`.
 
 Release 1.0 (commit 3c0aa99, release run P12) missed one target, the core clock's insertion delay (3.839 ns at the slow corner against
 3.5 ns), because the router laid most of the clock tree's upper nets on met1 and met2. Release 1.1 keeps that tree and holds every
 clock net above the leaves to met3 and met4, which brings the latest sink to 3.387 ns. Five other tree structures had been tried
-for it (runs P7, P8, P11, P13 and P15 to P20). `signoff/pending` is empty. `runs/` records the runs.
+for it (runs P7, P8, P11, P13 and P15 to P20). `runs/` records the runs.
 
 You still build release 1.0 from its commit: check out 3c0aa99 in a clean clone and run `make signoff`. That run rebuilt P9's layout
 byte for byte as P12 (`runs/p12_release.rst`).
