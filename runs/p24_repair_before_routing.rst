@@ -51,9 +51,9 @@ from ``report_wire_length``. Nets of 20 um or more that lie 90% or more on one l
      - 0.92
      - 0.176 fF, 0.60 ohm
 
-Over all 12,840 signal nets of 20 um or more, the routed wire is 0.82 of the global route's length, the extracted capacitance 0.87 of
+Over all 12,840 nets of 20 um or more, the routed wire is 0.82 of the global route's length, the extracted capacitance 0.87 of
 the estimate and the extracted resistance 1.12 of it. The per-um resistance includes the vias and pin access. The estimate is high on
-capacitance on every layer and low on resistance on met1 and met2, by 31% and 23%. For the 1,000 nets longer than 500 um the
+capacitance on met1 to met3 and right on met4, and extraction's resistance is 31% and 23% above it on met1 and met2. For the 1,000 nets longer than 500 um the
 extracted resistance is 1.33 times the estimate at the median and 1.58 at the 90th percentile. The whole block carries 3.38 m of
 global route and 2.64 m of routed wire.
 
@@ -86,7 +86,7 @@ the incremental router's capacity from the grid less every wire in the database,
 net and takes up its wire itself. Release 1.0's ECO took up every signal wire in the script before ``-end_incremental``, so no track
 was freed.
 
-Trials on P23's routed database with the ECO's repairs (100 resized cells and 25 buffers) show it:
+Trials on P23's routed database with the ECO's repairs (about 100 resized cells and 25 buffers) show it:
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ Trials on P23's routed database with the ECO's repairs (100 resized cells and 25
 
 In the incremental router the database's wires take 62% of met1's tracks, more than the half that the full route sets aside with its
 adjustment, so a reroute whose old usage stays counted finds little room. The layer adjustments make no difference there (428,369
-with and without them). The overflowing gcell carries four met4 and 34 met2 signal wires and no clock wire, and P21's trials with
+with and without them). The overflowing gcell carries 4 met4, 32 met2 and 45 met1 signal wire segments and no clock wire, and P21's trials with
 release 1.0's layer settings ended the same way, so neither the held layers nor the double spacing trips it.
 
 Run P24
@@ -144,8 +144,9 @@ P26 held the diodes as well. Its last pass still took three tap nets off met3 an
    grt_routed: 33 upper clock nets, 85.6% on met3 and met4, 17 under 90%
    grt: 33 upper clock nets, 80.0% on met3 and met4, 17 under 90%: ... clk_node_3_12_net 19% ... clk_node_3_9_net 47% ... clk_node_3_1_net 47% ...
 
-The incremental router takes up nets around the congestion that the pass's 81 new buffers bring, and lays a clock net that it takes
-up on any layer. These are the same tap nets that release 1.1's ECO moved in its last pass. A trial on P23's global-route database
+No cell on them changed, so the incremental router itself took them up, around the congestion that the pass's 81 new buffers
+bring, and laid them partly on met1 and met2. Why it does not keep them on their layers inside the router was not examined. These
+are the same tap nets that release 1.1's ECO moved in its last pass. A trial on P23's global-route database
 saved every clock net's guides before the pass and put back those of the 67 clock nets whose cells had not moved. That returned the
 upper nets to the full route's 85.6%, with no pin over the slew limit on the guides and setup at +0.010 ns. P26 was stopped in
 detailed routing.
@@ -160,7 +161,7 @@ Changes
   repair stays before the full route, at half the limit.
 - Detailed route: after routing, antennas are checked on the routed wires and repaired in at most four rounds, so the database that
   the ECO reads is clean.
-- ECO: it extracts with the wires copied around extraction, repairs slew, capacitance, setup (to a 0.40 ns margin) and hold on the
+- ECO: it extracts with the wires copied around extraction, repairs slew, capacitance, setup (to a 0.40 ns margin) and hold (to 0.05 ns) on the
   extracted wires, legalizes only the new and resized cells, and lets the incremental global route take up and reroute the nets that
   the repairs changed. Every other wire stays. It prints its counts.
 
@@ -185,14 +186,14 @@ slew limit.
 Candidate P27
 -------------
 
-P27 runs the flow that this record's commit puts on main, with ``make views`` from release 1.1's placement on 8 threads,
+P27 runs the flow of commit 87bb292, with ``make views`` from release 1.1's placement on 8 threads,
 and judged outside ``make signoff`` with the same scripts. Its clock-tree stage runs release 1.1's script and printed the same
-figures. Stage times:
-global routing 1,685 s, detailed routing with its antenna rounds 1,882 s, the ECO 1,133 s, GDS and views 141 s.
+figures. Stage times: global routing 1,685 s, detailed routing with its antenna rounds 1,882 s, the ECO 1,133 s, GDS and views 141 s.
 
 The global-route stage ended with no overflow and setup at +0.008 ns on its own estimates, which read the latest sink 0.51 ns later
 than extraction does. Detailed routing left 248 nets over an antenna limit, and its rounds took that to one::
 
+   clock guides: 6 nets put back to their guides before the pass
    grt: 33 upper clock nets, 85.6% on met3 and met4, 17 under 90%
    drt: round 1, 248 nets break an antenna rule
    drt: 1 nets break an antenna rule after the last round
