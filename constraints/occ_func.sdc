@@ -53,14 +53,14 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n vrst_n}]
 set_false_path -hold -from [get_ports {rst_n vrst_n}]
 
 # Label FIFO crossing
-# Bound each Gray pointer bit to the shorter period and skip hold, because the pointer is sampled by a two-stage synchronizer.
+# Bound each Gray pointer bit to the shorter period and skip hold, because each pointer is sampled by a synchronizer, of three stages for the write pointer and two for the read pointer.
 set write_pointer_sync [get_pins u_label_fifo.u_write_sync.first_stage*/D]
 set read_pointer_sync [get_pins u_label_fifo.u_read_sync.first_stage*/D]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks clk] -to $write_pointer_sync
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks vclk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks vclk] -to $read_pointer_sync
-# Bound the FIFO words to the output register and skip hold, because a word is read at least two vector-clock cycles after it is written.
+# Bound the FIFO words to the output register and skip hold, because a word is read at least three vector-clock cycles after it is written.
 set fifo_words [get_cells u_label_fifo.storage*]
 set_max_delay 13.333 -ignore_clock_latency -from $fifo_words -to [get_clocks vclk]
 set_false_path -hold -from $fifo_words -to [get_clocks vclk]

@@ -44,7 +44,7 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n vrst_n}]
 set_false_path -hold -from [get_ports {rst_n vrst_n}]
 
 # Label FIFO crossing
-# Bound each Gray pointer bit to a shift period and skip hold, because the pointer is sampled by a two-stage synchronizer.
+# Bound each Gray pointer bit to a shift period and skip hold, because each pointer is sampled by a synchronizer, of three stages for the write pointer and two for the read pointer.
 set write_pointer_sync [get_pins u_label_fifo.u_write_sync.first_stage*/D]
 set read_pointer_sync [get_pins u_label_fifo.u_read_sync.first_stage*/D]
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk] -to $write_pointer_sync

@@ -25,8 +25,9 @@ module occ (
   // Resets
   logic core_rst_n;
   logic write_rst_n;
-  logic read_rst_n;
   logic label_rst_n;
+  logic flush_rst_n;
+  logic read_flush;
   logic any_rst_n;
 
   // Clock branches
@@ -124,9 +125,11 @@ module occ (
   assign scan_out = 8'd0;
 
   // Reset synchronizers
-  // The FIFO sides take both reset pins, so a reset of either domain empties
-  // the FIFO on both sides at once. The write-side copy also serves as the
-  // core-domain view of the vector reset, which drops rows in the traceback.
+  // The FIFO's write side and the traceback take both reset pins, so a reset
+  // of either domain empties the write side at once. The write-side copy also
+  // serves as the core-domain view of the vector reset, which drops rows in
+  // the traceback. The read side and the output register take the vector
+  // reset alone.
   assign any_rst_n = rst_n && vrst_n;
 
   occ_reset_sync u_core_reset (
@@ -143,18 +146,31 @@ module occ (
     .rst_sync_n (write_rst_n)
   );
 
-  occ_reset_sync u_read_reset (
-    .clk        (vclk),
-    .rst_n      (any_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (read_rst_n)
-  );
-
   occ_reset_sync u_label_reset (
     .clk        (vclk),
     .rst_n      (vrst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (label_rst_n)
+  );
+
+  // Core reset on the vector clock
+  // The core reset stops new offers at once through the reset synchronizer's
+  // output. It reaches the FIFO's read side only through a further
+  // synchronizer, so that the output register stops loading at a clock edge
+  // before the read pointer is cleared. While the flush lasts, the output
+  // register loads nothing and the read pointer is cleared at every edge.
+  occ_reset_sync u_flush_reset (
+    .clk        (vclk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (flush_rst_n)
+  );
+
+  occ_sync #(.WIDTH(1)) u_flush_sync (
+    .clk   (vclk),
+    .rst_n (label_rst_n),
+    .d     (!flush_rst_n),
+    .q     (read_flush)
   );
 
   // Root clock gates
@@ -447,7 +463,8 @@ module occ (
     .wr_data    (fifo_data),
     .wr_level   (fifo_level),
     .rd_clk     (vclk),
-    .rd_rst_n   (read_rst_n),
+    .rd_rst_n   (label_rst_n),
+    .rd_flush   (read_flush),
     .rd_request (fifo_request),
     .rd_valid   (fifo_valid),
     .rd_data    (fifo_rd_data)
@@ -456,6 +473,8 @@ module occ (
   occ_label_out u_label_out (
     .vclk         (vclk),
     .rst_n        (label_rst_n),
+    .offer_en     (flush_rst_n),
+    .flush        (read_flush),
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_rd_data),
     .fifo_request (fifo_request),

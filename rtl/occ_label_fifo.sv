@@ -12,12 +12,14 @@ module occ_label_fifo (
   // Read side, vector clock
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        rd_flush,
   input  logic        rd_request,
   output logic        rd_valid,
   output logic [31:0] rd_data
 );
 
   logic [31:0] storage [16];
+  logic [3:0]  store_count;
   logic [4:0]  write_count;
   logic [4:0]  write_gray;
   logic [4:0]  write_count_next;
@@ -29,9 +31,20 @@ module occ_label_fifo (
   logic [4:0]  write_gray_synced;
 
   // Storage
+  // The slot comes from a count that the write-side reset clears only at a
+  // clock edge. A reset that lands on a write then can't move that write onto
+  // a slot that the read side may present.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      store_count <= 4'd0;
+    end else if (wr_en) begin
+      store_count <= store_count + 4'd1;
+    end
+  end
+
   always_ff @(posedge store_clk) begin
     if (wr_en) begin
-      storage[write_count[3:0]] <= wr_data;
+      storage[store_count] <= wr_data;
     end
   end
 
@@ -65,7 +78,10 @@ module occ_label_fifo (
   assign wr_level = write_count - read_count_synced;
 
   // Read pointer
-  occ_sync #(.WIDTH(5)) u_write_sync (
+  // A core reset clears the write side at once, and its pointer can then
+  // jump by several bits. The third stage holds that jump back for one more
+  // edge than the flush request takes to stop the reads.
+  occ_sync #(.WIDTH(5), .STAGES(3)) u_write_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
     .d     (write_gray),
@@ -76,8 +92,12 @@ module occ_label_fifo (
   assign rd_data = storage[read_count[3:0]];
   assign read_count_next = read_count + 5'd1;
 
+  // The flush clears the pointer at clock edges while no word is loaded.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      read_count <= 5'd0;
+      read_gray <= 5'd0;
+    end else if (rd_flush) begin
       read_count <= 5'd0;
       read_gray <= 5'd0;
     end else if (rd_request && rd_valid) begin

@@ -4,11 +4,15 @@ OCC_BUILD ?= build/occ
 OCC_IHP_BUILD ?= build/occ_ihp
 SCAN_ODB ?= $(OCC_BUILD)/4_5_place.odb
 
-.PHONY: xcheck scan-shift cell-count latency idle-power clock-tree views-arcs views-link pg-netlist abstract-route w-smooth-proof
+.PHONY: xcheck reset-skew scan-shift cell-count latency idle-power clock-tree views-arcs views-link pg-netlist abstract-route w-smooth-proof
 
 # Four-state outputs after reset, RTL in Icarus
 xcheck:
 	scripts/xcheck.sh
+
+# Core reset alone against the label output, every reset pin delayed apart, in Icarus
+reset-skew:
+	scripts/reset_skew.sh
 
 # Flush every scan chain of the stitched netlist at 20 MHz
 scan-shift: $(SCAN_ODB)

@@ -31,8 +31,14 @@ reason = "the flow swaps every flop for a scan flop and stitches eight chains af
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_label_fifo.write_gray", "u_label_fifo.read_gray", "u_label_fifo.read_count[4]"]
-reason = "Gray-coded FIFO pointers, each into a two-stage synchronizer of the other clock; synthesis merges the Gray pointer's top bit with the equal top bit of the binary read count, so read_count[4] is the source of that bit"
+from = ["u_label_fifo.write_gray"]
+stages = 3
+reason = "Gray-coded write pointer into a three-stage synchronizer of the vector clock, one stage more than the core reset's flush request takes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_label_fifo.read_gray", "u_label_fifo.read_count[4]"]
+reason = "Gray-coded read pointer into a two-stage synchronizer of the core clock; synthesis merges the Gray pointer's top bit with the equal top bit of the binary read count, so read_count[4] is the source of that bit"
 
 [[crossing]]
 scheme = "qualified"

@@ -26,8 +26,14 @@ reason = "the reference netlist is not laid out, so its scan ports stay unconnec
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_label_fifo.write_gray", "u_label_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, each into a two-stage synchronizer of the other clock"
+from = ["u_label_fifo.write_gray"]
+stages = 3
+reason = "Gray-coded write pointer into a three-stage synchronizer of the vector clock, one stage more than the core reset's flush request takes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_label_fifo.read_gray"]
+reason = "Gray-coded read pointer into a two-stage synchronizer of the core clock"
 
 [[crossing]]
 scheme = "qualified"
