@@ -252,39 +252,24 @@ the tree inside is already counted and you need not apply these budgets by hand.
 Resets
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 76
+Both resets are active low, asserted asynchronously and released inside the block by two-stage synchronizers, so you may drive them from
+an asynchronous source and need not release them on a clock edge. Hold each low for at least 60 ns. The interface document's section
+Resets gives what each reset does, alone and together, and is the one place for those rules. Three of them concern your side of the
+block most:
 
-   * - Reset
-     - Minimum low
-     - What a reset of this domain alone does
-   * - ``rst_n``
-     - 60 ns
-     - Clears the packet decoder, the configuration (back to its reset values), the trellis, the row and bank state and the traceback,
-       and empties the output FIFO on both sides. ``in_ready`` is low during the reset and for two ``clk`` edges after ``rst_n``
-       rises. A label that the output register already offers stays valid, unchanged, until it is taken. Rows in flight are lost, and
-       the next data beat taken is beat 0 of column 0 of a new row.
-   * - ``vrst_n``
-     - 60 ns
-     - Clears the output register (``lbl_valid`` low, ``lbl_data`` zero) and empties the output FIFO on both sides. The core domain
-       goes on taking beats. The row whose traceback is running is abandoned, and every row whose traceback starts while the reset,
-       synchronized to ``clk``, is active is dropped. After the release the first label sent is column 239 of a complete row.
+- Keep ``vclk`` running at its rated period while ``rst_n`` is low alone, since the FIFO's read side is then cleared at ``vclk`` edges.
+- After ``rst_n`` falls alone, the label already offered stays until you take it, and at most one more label of the interrupted row
+  can be offered, at the first ``vclk`` edge and only when the fall lands in that edge's setup and hold window.
+- Labels carry no row number, so to restart the label stream at a known row, assert both resets.
 
-Both resets are active low and are asserted asynchronously, so they act without a clock. Each is released inside the block by
-two-stage synchronizers, so you need not release it on a clock edge, but a domain leaves reset only at the second rising edge of its
-own clock after the pin rises. The 60 ns are four ``vclk`` cycles and 4.5 ``clk`` cycles. They cover the reset synchronizers of both
-domains and the crossing synchronizers, which the reset clears at once on both sides. The interface document gives the full behaviour
-in its section Resets. The block's constraints bound each reset pin to the reset synchronizers within 6.0 ns in the functional mode
-and to every flip-flop within 20 ns in the shift mode, and check no hold on them, so you may drive the reset pins from an asynchronous
-source.
+The block's constraints bound each reset pin to the reset synchronizers within 6.0 ns in the functional mode and to every flip-flop within
+20 ns in the shift mode, and check no hold on them.
 
-You may release ``rst_n`` and ``vrst_n`` in either order. Each side of the output FIFO leaves reset only when both pins are high. When
-``rst_n`` rises first, the core domain takes beats while the vector domain is still in reset, and a row is dropped if its traceback
-starts before the vector reset, seen on ``clk``, has ended. The first traceback starts only after the first row's 480 beats, so to
-lose no row, release ``vrst_n`` no later than ``rst_n`` or within that time. When ``vrst_n`` rises first, ``lbl_valid`` stays low
-until the first label arrives. The testbench asserts and releases the two pins together or one alone. A staggered release of
-overlapping resets was not simulated.
+You may release ``rst_n`` and ``vrst_n`` in either order. When ``rst_n`` rises first, the core domain takes beats while the vector domain
+is still in reset, and rows are dropped by the vector reset's rule in the interface document. The first traceback starts only after the
+first row's 480 beats, so to lose no row, release ``vrst_n`` no later than ``rst_n`` or within that time. When ``vrst_n`` rises first,
+``lbl_valid`` stays low until the first label arrives. The testbench asserts and releases the two pins together or one alone. A staggered
+release of overlapping resets was not simulated.
 
 Supply
 ------

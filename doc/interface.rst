@@ -111,7 +111,8 @@ Ports
 
 Hold ``scan_en`` and ``scan_mode`` low in functional operation. A beat moves on ``in_*`` at a rising edge of ``clk`` where ``in_valid`` and
 ``in_ready`` are both high, and a label moves on ``lbl_*`` at a rising edge of ``vclk`` where ``lbl_valid`` and ``lbl_ready`` are both high.
-Once ``lbl_valid`` is high, it stays high and ``lbl_data`` stays unchanged until the label is taken, in every case described below. The input
+Once ``lbl_valid`` is high, it stays high and ``lbl_data`` stays unchanged until the label is taken or a vector reset clears the output
+register. The input
 side places no such rule on the source: ``in_valid`` and ``in_data`` may change while ``in_ready`` is low.
 
 Input stream
@@ -248,8 +249,10 @@ specification gives the arithmetic of the state, the vector and the confidence.
 Flow control and ordering
 -------------------------
 
-The output is fast enough for the input. With ``lbl_ready`` high the block takes one beat every core cycle and sends one label every
-vector-clock cycle, so a row's 240 labels (3.6 us) leave well within the next row's 480 beats (6.4 us), and ``in_ready`` stays high. The
+The output is fast enough for the input. With ``lbl_ready`` high the block takes one beat every core cycle and sends a row's 240 labels
+(3.6 us) well within the next row's 480 beats (6.4 us), so ``in_ready`` stays high. The traceback writes column 238 four core cycles after
+column 239, so with an empty FIFO, column 238 can follow column 239 after up to three idle vector-clock cycles, or four when a
+synchronizer's first stage settles one edge late. From then on one label leaves every vector-clock cycle while ``lbl_ready`` stays high. The
 figures that you can measure are these:
 
 - Throughput: with ``in_valid`` and ``lbl_ready`` held high and no configuration beats, one block is taken every two core cycles, without
@@ -271,12 +274,13 @@ Where requests meet on one resource, the outcome is fixed as follows.
      - Taken before it: applies to the row. Taken after it: applies from the next row.
    * - A row's memory bank still held by an earlier row
      - Row r and row r+2 share a bank. ``in_ready`` is low from the first beat of row r+2 until every label of row r has been written into
-       the FIFO. The beat offered at that moment, data or configuration, waits. At most one row waits for traceback, so a long stall at the
+       the FIFO, and rises at the next ``clk`` edge after that write. The beat offered at that moment, data or configuration, waits. At most one row waits for traceback, so a long stall at the
        output stops the input after about two rows.
    * - Output FIFO full
      - The traceback waits, with no label lost or repeated.
    * - Output FIFO empty
-     - ``lbl_valid`` stays low; a label written into an empty FIFO is offered within four vector-clock edges.
+     - ``lbl_valid`` stays low; a label written into an empty FIFO is offered within five vector-clock edges: three synchronizer stages,
+       the load, and one edge for a first stage that settles late.
    * - ``lbl_ready`` high in the cycle where a label is taken
      - The next label, if the FIFO holds one, is offered at the same edge, so labels can move every cycle.
 
@@ -284,10 +288,12 @@ Resets
 ------
 
 Both resets are active low and are asserted asynchronously. Hold each low for at least 60 ns (four vector-clock cycles, 4.5 core cycles).
-That covers the two-stage reset synchronizers of both domains, which release each domain at its own clock, and the two-stage crossing
-synchronizers, which the reset clears at once on both sides. The registers themselves need no clock to reset. No port takes a transfer while
-the logic behind it is in reset: ``in_ready`` is low while the core domain is in reset and for two core edges after ``rst_n`` rises, and
-``lbl_valid`` is low while the vector domain is in reset. After a vector reset ``lbl_data`` reads zero until the first label is offered. The SRAM contents are not reset and are never read before they are written.
+That covers the two-stage reset synchronizers of both domains, which release each domain at its own clock, and the synchronizers of the
+output FIFO. The registers need no clock to reset, with one exception: after a core reset alone, the FIFO's read side is cleared at
+``vclk`` edges. Keep ``vclk`` running at its rated period while ``rst_n`` is low, so that the read side is clear before the core domain
+leaves reset. No port takes a transfer while the logic behind it is in reset: ``in_ready`` is low while the core domain is in reset and
+rises at the third ``clk`` edge after ``rst_n`` rises, and ``lbl_valid`` is low while the vector domain is in reset. After a vector reset
+``lbl_data`` reads zero until the first label is offered. The SRAM contents are not reset and are never read before they are written.
 
 .. list-table::
    :header-rows: 1
@@ -297,14 +303,21 @@ the logic behind it is in reset: ``in_ready`` is low while the core domain is in
      - What it does
    * - ``rst_n`` alone
      - Clears the packet decoder, the configuration (back to reset values), the trellis, the row and bank state and the traceback, and holds
-       ``in_ready`` low. The next data beat taken is beat 0 of column 0 of a new row 0. It also empties the output FIFO on both sides, at
-       once, so no label of an interrupted row is sent afterwards. A label that the output register already offers stays valid, unchanged,
-       until it is taken. Rows that were in flight are lost.
+       ``in_ready`` low. The next data beat taken is beat 0 of column 0 of a new row 0. Rows that were in flight are lost. The FIFO's write
+       side is emptied at once. A label that the output register already offers stays valid, unchanged, until it is taken. No other
+       label is offered after ``rst_n`` falls, with one exception: when ``rst_n`` falls within the setup and hold window of a ``vclk``
+       edge at which the output register loads, that edge can still offer the next label of the interrupted row, and ``lbl_valid`` can
+       then settle late in that cycle. If no label has been offered since the last vector reset, that label's word can also be loaded in
+       part. The design review lists both as open. From the third or fourth ``vclk`` edge after the fall through the fourth or fifth ``vclk`` edge
+       after ``rst_n`` rises, the output register loads nothing and the FIFO's read side is cleared at each edge. Words that the output
+       register reads at the edges before that, without offering them, are dropped. The first label after the reset is column 239 of the
+       new row 0.
    * - ``vrst_n`` alone
      - Clears the output register (``lbl_valid`` low) and empties the output FIFO on both sides, at once. In the core domain the forward pass
-       and the configuration go on. The row whose traceback is running is abandoned, and every row whose traceback would start while the
-       reset, synchronized to ``clk``, is active is dropped. The bank of each is freed. After the release, the first label sent is column 239
-       of a complete row, and every later row is complete.
+       and the configuration go on. The row whose traceback is running is abandoned. Every label not yet taken of each row whose last
+       beat is taken nine or more ``clk`` edges before the second ``clk`` edge after ``vrst_n`` rises is lost, and those rows' banks are
+       freed. Every later row is sent whole, so the first label sent after the release is column 239 of a complete row. Labels carry no
+       row number, so to restart the label stream at a known row, assert both resets.
    * - Both
      - As a core reset, and the output register is cleared too.
 

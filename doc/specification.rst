@@ -208,17 +208,26 @@ Clocks and resets
 
 Mode ``func`` has ``scan_mode`` and ``scan_en`` low, mode ``shift`` has both high. Each mode has its own constraints file.
 
-Labels cross from ``clk`` to ``vclk`` through ``occ_label_fifo``, an asynchronous FIFO of 16 words with Gray-coded 5-bit pointers and
-two-stage synchronizers (``occ_sync``). The FIFO words are written on ``clk`` and read on ``vclk`` only after the synchronized write pointer
-shows them. The traceback waits while the FIFO is full. The core-side read-pointer synchronizer and the full flag run on the free-running
-clock, so the flag is current when the traceback's clock gate opens.
+Labels cross from ``clk`` to ``vclk`` through ``occ_label_fifo``, an asynchronous FIFO of 16 words with Gray-coded 5-bit pointers. The
+write pointer reaches the read side through a synchronizer of three stages and the read pointer reaches the write side through one of
+two (``occ_sync``). The FIFO words are written on ``clk``, each into the slot that ``store_count`` gives, and read on ``vclk`` only after
+the synchronized write pointer shows them. The traceback waits while the FIFO is full. The core-side read-pointer synchronizer and the
+full flag run on the free-running clock, so the flag is current when the traceback's clock gate opens.
 
-Each domain has a reset synchronizer (``occ_reset_sync``) of two stages that asserts at once and releases at the domain's clock. The FIFO's
-write side and the core side of the crossing are reset by either reset, and so is its read side: each side's synchronizer takes the AND of
-both reset pins, so both FIFO pointers and both pointer synchronizers clear at the same moment and the read side never sees a stale write
-pointer. The output register is reset by the vector reset alone. A core reset therefore leaves a label that is already offered in place. The
-traceback sees the vector reset through the core domain's copy of it and drops rows as the interface document describes. With ``scan_mode``
-high, every synchronizer's reset output is replaced by its reset pins.
+Each domain has a reset synchronizer (``occ_reset_sync``) of two stages that asserts at once and releases at the domain's clock. The
+traceback and the FIFO's write side take the AND of both reset pins, so either reset empties the write side at once. The traceback sees
+the vector reset through this copy and drops rows as the interface document describes. The FIFO's read side and the output register take
+the vector reset alone, so a core reset leaves a label that is already offered in place.
+
+A core reset reaches the vector domain twice. ``u_flush_reset`` gives ``flush_rst_n``, which falls at once with ``rst_n`` and stops new
+offers. ``u_flush_sync`` passes it through two more stages as ``read_flush``, which stops the output register's loads and the FIFO reads
+at a ``vclk`` edge. While ``read_flush`` is high, the read pointer is cleared at each edge. The read side therefore changes only at clock
+edges, and only after the loads have stopped. The write pointer's jump to zero reaches the read side through its three stages, one edge
+after ``read_flush`` stops the loads. The word register loads with the reads once a label has been offered since the last vector reset,
+so a load takes the next word whole and only the offer can be withheld. Before that first offer, the word waits for ``flush_rst_n`` as
+well, so that ``lbl_data`` stays zero. ``store_count`` is cleared only at ``clk`` edges, so a write-side reset that lands on a write
+can't move that write onto a slot that the read side presents. With ``scan_mode`` high, every reset synchronizer's output is replaced by
+its reset pin.
 
 Clock gating and power
 ----------------------

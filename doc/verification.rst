@@ -109,6 +109,28 @@ the change the survivor-loop assertion fired before the first reset with 9 seeds
 of the three fires. The first-label assertion in ``occ`` (4 seeds) and the last-block assertion in ``occ_traceback`` (3 seeds) still
 fire before the first reset, because a reset does not arm them yet.
 
+Core reset against the label output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make reset-skew`` (``scripts/reset_skew.sh``, in ``make ci`` and ``make signoff``) checks a core reset alone where the clears of the
+registers reach them at different times. The bench's zero-delay runs can't show this. Yosys flattens the block's RTL and splits every
+register into single flops. ``scripts/reset_skew.py`` then gives each flop's asynchronous reset pin a delay of its own, from 0 to 400 ps
+in steps of 100 ps, chosen by a seeded hash. Three seeds run side by side in Icarus with the kit's cell and SRAM models.
+``tb/occ_reset_skew_tb.sv`` puts a label source in place of the traceback's label register, which the write-side reset clears after
+200 ps, and labels each word ``{~n, n}`` by its write count. It drops ``rst_n`` alone for 60 ns at 150 offsets, 0.1 ns apart, after a
+``vclk`` edge, in each of three states: the FIFO empty with both pointers at a nonzero count, labels flowing with ``lbl_ready`` high,
+and a label held with ``lbl_ready`` low until 100 ns after the reset. A taken word fails the run if its halves disagree (a word that
+mixes labels), if it is not the next label owed, or if it was written before the reset and loaded later than the first ``vclk`` edge
+after the fall. An offered label that changes or goes before it is taken fails it too.
+
+Seen to fail on a bad input: on the RTL of 0ce8bb3, before the read side's change, all three seeds fail by offering labels again: seed 1
+six times (twice in the empty state, four times while flowing), seed 2 four times and seed 3 three times, each with the fall 14.2 to
+14.9 ns after a ``vclk`` edge. On 3b53d93 every seed passes its 450 resets, with 8,356 to 8,359 labels written and 6,267 to 6,269 taken.
+
+What it does not cover: the simulation has no metastability, and it delays reset pins only, not the nets that carry ``flush_rst_n``
+to the output register. The two cases that the design review lists as open (a late-settling ``lbl_valid``, and the first label after
+a vector reset loaded in part) are therefore not exercised.
+
 Latency targets
 ~~~~~~~~~~~~~~~
 
