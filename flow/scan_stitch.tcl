@@ -53,8 +53,22 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend chains $vector_flops
 
 # Stitch each chain from scan_in to scan_out
-# A chain that would end on a synchronizer's first stage takes its last other
-# flop to the end instead.
+# A chain that would end on a synchronizer stage other than the last takes its
+# last other flop to the end instead. Such a stage is a first stage, or a flop
+# whose output feeds the data pin of another stage.
+proc feeds_sync_stage {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match *_stage* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -69,7 +83,12 @@ set report [open $out_dir/4_3_chains.rpt w]
 for {set chain 0} {$chain < 8} {incr chain} {
   set flops [lindex $chains $chain]
   set last [llength $flops]
-  while {[string match *first_stage* [[lindex $flops [incr last -1]] getName]]} {}
+  while {1} {
+    set candidate [lindex $flops [incr last -1]]
+    if {![string match *first_stage* [$candidate getName]] && ![feeds_sync_stage $candidate]} {
+      break
+    }
+  }
   set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach inst $flops {
