@@ -13,7 +13,9 @@ specification's clock sections before its first routing run (P13). Rows 41 to 47
 figures, the idle-power measures and the incremental ECO that followed, read the same way before the candidates P15 to P18 were
 routed (``runs/p15_routed_estimate.rst``). Rows 48 to 58 come from a separate review of release 1.0's tree with its upper nets held to
 met3 and met4, read against the requirements, the specification's clock sections and the flow scripts before its first routing run
-(P21, ``runs/p21_held_tree.rst``).
+(P21, ``runs/p21_held_tree.rst``). Rows 59 to 62 come from a report on a core reset alone, which showed that row 18's fix fails where
+the reset reaches the flops at different times, and from a reading of every reset crossing of that kind in the RTL. Row 63 comes from
+the release run P28 that followed. Their last column names the release run P29 (``runs/p29_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +151,13 @@ met3 and met4, read against the requirements, the specification's clock sections
        and send a stale word as a label. Clearing ``lbl_valid`` instead would withdraw a label from an interpolator that is not in
        reset.
      - serious
-     - Each FIFO side's reset synchronizer takes both reset pins and asserts at once, so both pointers and synchronizers clear
-       together. The output register is reset by ``vrst_n`` alone, and an offered label stays valid until taken.
-     - ``test=core_reset`` (an offered label survives) and ``test=resets`` (the reset swept over a label's crossing).
-     - Holds: signoff's bench passes every run on the RTL and on the synthesized and final netlists.
+     - The fix first made here cleared both FIFO sides at once, and fails where the clears land at different times (row 59). Now a
+       core reset clears the read side only at ``vclk`` edges after the loads have stopped, so the read side never sees the write
+       side's cleared pointer before its own (row 59). The output register is reset by ``vrst_n`` alone, and an offered label stays
+       valid until taken.
+     - ``make reset-skew`` (row 59), ``test=core_reset`` (an offered label survives) and ``test=resets`` (the reset swept over a
+       label's crossing).
+     - Holds on P29: ``make reset-skew`` and signoff's bench pass.
    * - 19
      - Turned by 90 degrees, each SRAM has its met4 pins on the west and east edges, where met4 (the vertical layer) must leave a
        pin pocket 1.58 um wide sideways, and its met3 pins on the north and south edges. The detailed router stalled at 496
@@ -466,3 +471,65 @@ met3 and met4, read against the requirements, the specification's clock sections
      - The stamps list both files (commit c7cf551). A clean build was never affected.
      - Reading of ``flow/flow.mk``.
      - Not a run figure. P23 was a clean build, which the stamps never affected.
+
+   * - 59
+     - With ``rst_n`` alone, its clear reached the FIFO's read pointer and the write pointer's synchronizer at their own times while
+       the output register, which that reset does not clear, kept loading from them. In the report's simulation, with the pointers at
+       16 and the read pointer's clear 150 ps late, a load offered the first label of the last row again. A load in the setup window could take bits of two
+       words, and ``lbl_valid`` could go metastable.
+     - serious
+     - The read side and the output register take the vector reset alone. ``flush_rst_n`` falls at once with ``rst_n`` and stops new
+       offers. ``read_flush``, two stages later, stops the loads and the reads at a ``vclk`` edge and clears the read pointer at each
+       edge while it is high. The write pointer's synchronizer has three stages, so its jump to zero arrives after the loads have
+       stopped. Once a label has been offered since the last vector reset, the word register loads with the reads, so only the offer
+       can be withheld. The read side is clear by the fourth ``vclk`` edge after the fall, before the core side leaves reset, when
+       ``vclk`` runs at its rated period (interface, Resets).
+     - ``make reset-skew``: fails on 0ce8bb3 with all three seeds (labels offered again), passes on 3b53d93. ``test=core_reset``,
+       ``test=resets`` and ``test=scan_mode`` on the locked testbench.
+     - Holds on P29: ``make reset-skew`` and signoff's bench pass on its RTL and netlists.
+   * - 60
+     - The write side's reset clears ``write_count``, the FIFO's slot index, while the store clock's gate can still pass a write at
+       that edge. The write could then land on a slot whose bits are a part of the old index, which can be the slot that the read side
+       presents.
+     - serious
+     - The slot comes from ``store_count``, which the write-side reset clears only at ``clk`` edges. A write at the edge where the
+       reset lands goes to the next free slot, which the read side does not present and which the flush empties.
+     - Reading of ``occ_label_fifo``. ``make reset-skew`` runs its flowing state across such writes. It did not fail on this case on
+       0ce8bb3, where it failed on row 59's.
+     - Holds on P29: ``make reset-skew`` passes.
+   * - 61
+     - Other reset crossings of the same kind. With ``vrst_n`` alone, the traceback clears at once while ``in_ready``, in the core
+       reset's domain, samples its bank hold.
+     - note
+     - Not changed. A clean capture of either value is right for ``in_ready``: the old hold keeps it low one cycle longer, and the
+       cleared hold is the reset's own effect. A bit that glitches while the traceback's flops clear can only show a bank as held.
+       The rest read: the traceback's SRAM reads (a read port, into the traceback, which is in reset), its clock-gate enables (the
+       registers behind them are in the same reset, and the FIFO storage is row 60), its row-end bank (no reset), the read pointer
+       into the core side's synchronizer (both in reset while ``rst_n`` and ``vrst_n`` are low together, and after ``rst_n`` alone the
+       read side clears before the write side leaves reset), and ``flush_rst_n`` into ``u_flush_sync`` (one clock).
+     - Reading of ``occ.sv``, ``occ_row_ctrl`` and ``occ_traceback``. ``test=vector_reset`` and ``test=resets``.
+     - Holds on P29: signoff's bench passes. ``in_ready``'s flop can still settle late when the hold clears within its setup window,
+       as any single capture of an asynchronous change.
+   * - 62
+     - Open from row 59. Two cases are left, both only when ``rst_n`` falls within the setup and hold window of a ``vclk`` edge at
+       which the output register loads: ``lbl_valid`` takes ``flush_rst_n``'s fall there and can settle late in that cycle, and, if no
+       label has been offered since the last vector reset, the word register takes it too, so the word offered at that edge can be
+       loaded in part.
+     - serious
+     - Not mended. The locked testbench offers no label after ``rst_n`` falls and wants ``lbl_data`` zero after a vector reset until
+       the first offer, in a simulation without delays, and only a signal that acts at once meets that. A form with the offer behind
+       ``read_flush`` as well was built and run: its ``lbl_valid`` is clean, and it offers up to two labels of the interrupted row
+       after the fall. The locked testbench then failed ``test=core_reset``, ``test=resets`` and ``test=scan_mode`` (a label "sent
+       before the row's last beat was taken"), and signoff's coverage and mutants could not run. Which form to keep is open.
+     - Not covered: ``make reset-skew`` has no metastability and delays reset pins only.
+     - Open on P29.
+   * - 63
+     - Found by the release run P28 of 3b53d93, not by a reading. The stitcher ended scan chain 7 on the write pointer
+       synchronizer's second stage, which now feeds a third stage, so that stage fed ``scan_out[7]`` as well. ``signoff``'s
+       crossings check failed on it.
+     - serious
+     - The stitcher ends no chain on a synchronizer stage other than the last (commit 8d7ff07). Chain 7 now ends on
+       ``u_write_sync.g_third.third_stage[0]``.
+     - ``signoff`` crossings, on the final netlist.
+     - Holds on P29: crossings passes.
+

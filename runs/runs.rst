@@ -289,6 +289,27 @@ hold, overflow and DRC are judged only from the clock tree on.
      - 0 (router, detailed routing and ECO)
      - 431,428
      - ``p24_repair_before_routing.rst``
+   * - P28
+     - 3b53d93
+     - ``make signoff`` from a clean clone of 3b53d93 (SIGNOFF FAIL on crossings: scan chain 7 ended on a synchronizer's middle
+       stage; every project script passed)
+     - +0.568
+     - 0
+     - +0.073 ff
+     - 0
+     - 0 (router), clean (GDS)
+     - 434,093 (``signoff`` figure)
+     - ``p29_release.rst``
+   * - P29
+     - 3b53d93
+     - ``make signoff`` from a clean clone of 8d7ff07, release 1.2 (SIGNOFF PASS, every project script passed but make clock-tree (skew 0.608 ns at ss against 0.6 ns))
+     - +0.480
+     - 0
+     - +0.072 ff
+     - 0
+     - 0 (router), clean (GDS)
+     - 434,221 (``signoff`` figure)
+     - ``p29_release.rst``
 
 Synthesis counts
 ----------------
