@@ -62,6 +62,7 @@
       "+test=backpressure",
       "+test=extreme",
       "+test=core_reset",
+      "+test=core_reset +seed=3",
       "+test=vector_reset",
       "+test=resets",
       "+test=latency",

@@ -259,8 +259,8 @@ Resets gives what each reset does, alone and together, and is the one place for 
 block most:
 
 - Keep ``vclk`` running at its rated period while ``rst_n`` is low alone, since the FIFO's read side is then cleared at ``vclk`` edges.
-- After ``rst_n`` falls alone, the label already offered stays until you take it, and at most one more label of the interrupted row
-  can be offered, at the first ``vclk`` edge and only when the fall lands in that edge's setup and hold window.
+- After ``rst_n`` falls alone, the label already offered stays until you take it, and labels of the interrupted row can still follow
+  at the first ``vclk`` edges, as the interface document's section Resets states.
 - Labels carry no row number, so to restart the label stream at a known row, assert both resets.
 
 The block's constraints bound each reset pin to the reset synchronizers within 6.0 ns in the functional mode and to every flip-flop within

@@ -304,19 +304,18 @@ rises at the third ``clk`` edge after ``rst_n`` rises, and ``lbl_valid`` is low 
    * - ``rst_n`` alone
      - Clears the packet decoder, the configuration (back to reset values), the trellis, the row and bank state and the traceback, and holds
        ``in_ready`` low. The next data beat taken is beat 0 of column 0 of a new row 0. Rows that were in flight are lost. The FIFO's write
-       side is emptied at once. A label that the output register already offers stays valid, unchanged, until it is taken. No other
-       label is offered after ``rst_n`` falls, with one exception: when ``rst_n`` falls within the setup and hold window of a ``vclk``
-       edge at which the output register loads, that edge can still offer the next label of the interrupted row, and ``lbl_valid`` can
-       then settle late in that cycle. If no label has been offered since the last vector reset, that label's word can also be loaded in
-       part. The design review lists both as open. From the third or fourth ``vclk`` edge after the fall through the fourth or fifth ``vclk`` edge
-       after ``rst_n`` rises, the output register loads nothing and the FIFO's read side is cleared at each edge. Words that the output
-       register reads at the edges before that, without offering them, are dropped. The first label after the reset is column 239 of the
-       new row 0.
+       side is emptied at once. A label that the output register already offers stays valid, unchanged, until it is taken, and leaves
+       at the edge where it is taken. The output register can still load labels of the interrupted row at the first two ``vclk`` edges
+       after ``rst_n`` falls, or at the first three when the flush request's first synchronizer stage settles late. Each of them is
+       whole and is the next label owed, in order. From the next ``vclk`` edge through the fourth or fifth ``vclk`` edge after ``rst_n``
+       rises, the output register loads nothing and the FIFO's read side is cleared at each edge. No other label is offered until column
+       239 of the new row 0, which is the first label after the reset.
    * - ``vrst_n`` alone
-     - Clears the output register (``lbl_valid`` low) and empties the output FIFO on both sides, at once. In the core domain the forward pass
-       and the configuration go on. The row whose traceback is running is abandoned. Every label not yet taken of each row whose last
-       beat is taken nine or more ``clk`` edges before the second ``clk`` edge after ``vrst_n`` rises is lost, and those rows' banks are
-       freed. Every later row is sent whole, so the first label sent after the release is column 239 of a complete row. Labels carry no
+     - Clears the output register (``lbl_valid`` low) and the output FIFO's read side at once. In the core domain the forward pass and the
+       configuration go on. The traceback and the FIFO's write side are cleared at each ``clk`` edge from the third after ``vrst_n``
+       falls (the fourth when a synchronizer's first stage settles late) through the fourth after ``vrst_n`` rises. The row whose
+       traceback is running is abandoned. Every label not yet taken of each row whose last beat is taken nine or more ``clk`` edges
+       before the fourth ``clk`` edge after ``vrst_n`` rises is lost, and those rows' banks are freed. Every later row is sent whole, so the first label sent after the release is column 239 of a complete row. Labels carry no
        row number, so to restart the label stream at a known row, assert both resets.
    * - Both
      - As a core reset, and the output register is cleared too.

@@ -215,17 +215,19 @@ the synchronized write pointer shows them. The traceback waits while the FIFO is
 full flag run on the free-running clock, so the flag is current when the traceback's clock gate opens.
 
 Each domain has a reset synchronizer (``occ_reset_sync``) of two stages that asserts at once and releases at the domain's clock. The
-traceback and the FIFO's write side take the AND of both reset pins, so either reset empties the write side at once. The traceback sees
-the vector reset through this copy and drops rows as the interface document describes. The FIFO's read side and the output register take
-the vector reset alone, so a core reset leaves a label that is already offered in place.
+traceback and the FIFO's write side take the core reset at once. They take the vector reset as a clear at ``clk`` edges, from
+``u_vector_reset`` through the two stages of ``u_drop_sync`` (``vector_drop``), because the core domain runs on through a vector reset
+and ``in_ready`` samples the traceback's bank hold. The traceback drops rows by this clear, as the interface document describes. The
+FIFO's read side and the output register take the vector reset alone, so a core reset leaves a label that is already offered in place.
+No register that runs on through one reset samples logic that the other reset changes between clock edges, except through a synchronizer
+of its own clock.
 
-A core reset reaches the vector domain twice. ``u_flush_reset`` gives ``flush_rst_n``, which falls at once with ``rst_n`` and stops new
-offers. ``u_flush_sync`` passes it through two more stages as ``read_flush``, which stops the output register's loads and the FIFO reads
-at a ``vclk`` edge. While ``read_flush`` is high, the read pointer is cleared at each edge. The read side therefore changes only at clock
-edges, and only after the loads have stopped. The write pointer's jump to zero reaches the read side through its three stages, one edge
-after ``read_flush`` stops the loads. The word register loads with the reads once a label has been offered since the last vector reset,
-so a load takes the next word whole and only the offer can be withheld. Before that first offer, the word waits for ``flush_rst_n`` as
-well, so that ``lbl_data`` stays zero. ``store_count`` is cleared only at ``clk`` edges, so a write-side reset that lands on a write
+A core reset reaches the vector domain through ``u_flush_reset``, whose output ``flush_rst_n`` falls at once with ``rst_n``, and then
+through ``u_flush_sync``, two more stages of ``vclk``, as ``read_flush``. ``read_flush`` stops the output register's loads and the FIFO
+reads at a ``vclk`` edge, and while it is high the read pointer is cleared at each edge. The output register loads only from ``vclk``
+flops, ``lbl_ready`` and the FIFO word that the synchronized write pointer shows, and ``lbl_data`` loads only with an offer. A label that
+is taken leaves at its edge, during the flush as well. The write pointer's jump to zero reaches the read side through its three stages,
+one edge after ``read_flush`` stops the loads. ``store_count`` is cleared only at ``clk`` edges, so a write-side reset that lands on a write
 can't move that write onto a slot that the read side presents. With ``scan_mode`` high, every reset synchronizer's output is replaced by
 its reset pin.
 

@@ -24,11 +24,11 @@ module occ (
 
   // Resets
   logic core_rst_n;
-  logic write_rst_n;
+  logic vector_rst_n;
+  logic vector_drop;
   logic label_rst_n;
   logic flush_rst_n;
   logic read_flush;
-  logic any_rst_n;
 
   // Clock branches
   logic clk_fwd;
@@ -125,13 +125,11 @@ module occ (
   assign scan_out = 8'd0;
 
   // Reset synchronizers
-  // The FIFO's write side and the traceback take both reset pins, so a reset
-  // of either domain empties the write side at once. The write-side copy also
-  // serves as the core-domain view of the vector reset, which drops rows in
-  // the traceback. The read side and the output register take the vector
-  // reset alone.
-  assign any_rst_n = rst_n && vrst_n;
-
+  // The traceback and the FIFO's write side take the core reset at once. The
+  // vector reset reaches them only through u_drop_sync, as a clear at clk
+  // edges, so that the core domain, which runs on through a vector reset,
+  // never samples state that this reset changes between edges. The read side
+  // and the output register take the vector reset alone.
   occ_reset_sync u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -139,11 +137,18 @@ module occ (
     .rst_sync_n (core_rst_n)
   );
 
-  occ_reset_sync u_write_reset (
+  occ_reset_sync u_vector_reset (
     .clk        (clk),
-    .rst_n      (any_rst_n),
+    .rst_n      (vrst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (write_rst_n)
+    .rst_sync_n (vector_rst_n)
+  );
+
+  occ_sync #(.WIDTH(1)) u_drop_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (!vector_rst_n),
+    .q     (vector_drop)
   );
 
   occ_reset_sync u_label_reset (
@@ -154,11 +159,11 @@ module occ (
   );
 
   // Core reset on the vector clock
-  // The core reset stops new offers at once through the reset synchronizer's
-  // output. It reaches the FIFO's read side only through a further
-  // synchronizer, so that the output register stops loading at a clock edge
-  // before the read pointer is cleared. While the flush lasts, the output
-  // register loads nothing and the read pointer is cleared at every edge.
+  // The core reset reaches the FIFO's read side and the output register only
+  // through a further synchronizer of the vector clock. While the flush
+  // lasts, the output register loads nothing and the read pointer is cleared
+  // at every edge. The flush starts at the second edge after rst_n falls,
+  // or the third when the first stage settles late.
   occ_reset_sync u_flush_reset (
     .clk        (vclk),
     .rst_n      (rst_n),
@@ -427,7 +432,8 @@ module occ (
     .clk           (clk),
     .clk_fwd       (clk_fwd),
     .clk_trace     (clk_trace),
-    .rst_n         (write_rst_n),
+    .rst_n         (core_rst_n),
+    .drop          (vector_drop),
     .blk_valid     (blk_valid),
     .blk_last      (blk_last),
     .blk_bank      (blk_bank),
@@ -458,7 +464,8 @@ module occ (
   occ_label_fifo u_label_fifo (
     .wr_clk     (clk),
     .store_clk  (clk_store),
-    .wr_rst_n   (write_rst_n),
+    .wr_rst_n   (core_rst_n),
+    .wr_drop    (vector_drop),
     .wr_en      (fifo_write),
     .wr_data    (fifo_data),
     .wr_level   (fifo_level),
@@ -473,7 +480,6 @@ module occ (
   occ_label_out u_label_out (
     .vclk         (vclk),
     .rst_n        (label_rst_n),
-    .offer_en     (flush_rst_n),
     .flush        (read_flush),
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_rd_data),
@@ -494,8 +500,11 @@ module occ (
   assign latency_checked = take_last && trace_idle && fifo_level < 5'd16;
   assign first_label = fifo_write && fifo_data[29:22] == 8'(COLUMNS - 1);
 
-  always_ff @(posedge clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_open <= 1'b0;
+      window_count <= 4'd0;
+    end else if (vector_drop) begin
       window_open <= 1'b0;
       window_count <= 4'd0;
     end else if (latency_checked) begin

@@ -5,6 +5,7 @@ module occ_label_fifo (
   input  logic        wr_clk,
   input  logic        store_clk,
   input  logic        wr_rst_n,
+  input  logic        wr_drop,
   input  logic        wr_en,
   input  logic [31:0] wr_data,
   output logic [4:0]  wr_level,
@@ -35,7 +36,7 @@ module occ_label_fifo (
   // clock edge. A reset that lands on a write then can't move that write onto
   // a slot that the read side may present.
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
+    if (!wr_rst_n || wr_drop) begin
       store_count <= 4'd0;
     end else if (wr_en) begin
       store_count <= store_count + 4'd1;
@@ -53,6 +54,9 @@ module occ_label_fifo (
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      write_count <= 5'd0;
+      write_gray <= 5'd0;
+    end else if (wr_drop) begin
       write_count <= 5'd0;
       write_gray <= 5'd0;
     end else if (wr_en) begin

@@ -5,6 +5,7 @@ module occ_traceback (
   input  logic        clk_fwd,
   input  logic        clk_trace,
   input  logic        rst_n,
+  input  logic        drop,
 
   // Row end values from the forward pass
   input  logic        blk_valid,
@@ -166,6 +167,8 @@ module occ_traceback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_bound <= 6'd0;
+    end else if (drop) begin
+      level_bound <= 6'd0;
     end else begin
       level_bound <= 6'(fifo_level) + 6'(label_valid);
     end
@@ -187,10 +190,19 @@ module occ_traceback (
   assign issue = run && room && !(blk_valid && blk_last);
 
   // Row state
-  // The write-side reset of the FIFO also clears this state, so a vector
+  // The vector reset's drop clears this state at each edge, so a vector
   // reset abandons the running row and drops every row that ends meanwhile.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending <= 2'b00;
+      run <= 1'b0;
+      run_bank <= 1'b0;
+      column <= 8'd0;
+      read_issued <= 1'b0;
+      capture_valid <= 1'b0;
+      rank_valid <= 1'b0;
+      label_valid <= 1'b0;
+    end else if (drop) begin
       pending <= 2'b00;
       run <= 1'b0;
       run_bank <= 1'b0;

@@ -27,7 +27,7 @@ module occ_reset_skew_tb;
   localparam real RESET_NS = 60.0;
   localparam real SOURCE_SKEW_NS = 0.2;
   localparam real STEP_NS = 0.1;
-  localparam int WINDOW_EDGES = 1;
+  localparam int WINDOW_EDGES = 3;
   localparam int REPORT_LIMIT = 10;
 
   logic clk = 1'b0;
@@ -64,7 +64,7 @@ module occ_reset_skew_tb;
   // Label source
   // It writes while enabled and the FIFO has room, as the traceback does.
   wire source_rst_n;
-  assign #(SOURCE_SKEW_NS) source_rst_n = dut.write_rst_n;
+  assign #(SOURCE_SKEW_NS) source_rst_n = dut.core_rst_n;
 
   bit source_on = 1'b0;
   logic source_valid;

@@ -13,6 +13,7 @@ module occ_tb;
   localparam int LATENCY_CYCLES = 11;
   localparam int CROSSING_EDGES = 4;
   localparam int DROPS_PER_RESET = 1;
+  localparam int OLD_LABEL_EDGES = 3;
   localparam real VCLK_PERIOD_NS = 14.993;
   localparam real RESET_NS = 60.0;
   localparam real DRIVE_NS = 1.0;
@@ -125,6 +126,18 @@ module occ_tb;
   int core_edges_since_release = 1000;
   int vector_edges_since_release = 1000;
   realtime vedge_time [0:255];
+
+  // The stream that a core reset alone interrupted: the output register may still offer its next labels at the
+  // first OLD_LABEL_EDGES vector-clock edges after rst_n falls
+  logic [31:0] old_buf [0:STREAM_LABELS-1];
+  int old_idx = 0;
+  int old_len = 0;
+  int old_rows = 0;
+  bit old_skip = 1'b0;
+  bit old_structure = 1'b0;
+  int old_structure_column = COLUMNS - 1;
+  bit old_open = 1'b0;
+  longint old_last_edge = 0;
   int lat_rows = 0;
   int lat_worst_edges = 0;
   real lat_worst_ns = 0.0;
@@ -477,6 +490,33 @@ module occ_tb;
     label_idx++;
   endfunction
 
+  // The next label of the interrupted stream, if the label is that
+  function automatic bit old_label(logic [31:0] label);
+    int found;
+    if (old_structure) begin
+      if (int'(label[29:22]) != old_structure_column || label[31:30] == 2'd3)
+        return 1'b0;
+      old_structure_column = old_structure_column == 0 ? COLUMNS - 1 : old_structure_column - 1;
+      return 1'b1;
+    end
+    if (old_skip) begin
+      found = -1;
+      for (int r = old_idx / COLUMNS + (old_idx % COLUMNS != 0 ? 1 : 0); r < old_rows && found < 0; r++)
+        if (old_buf[r * COLUMNS] == label)
+          found = r * COLUMNS;
+      if (found < 0)
+        return 1'b0;
+      old_idx = found + 1;
+      old_skip = 1'b0;
+      return 1'b1;
+    end
+    if (old_idx < old_len && old_idx / COLUMNS < old_rows && old_buf[old_idx] == label) begin
+      old_idx++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void label_taken(logic [31:0] label);
     progress_time = $realtime;
     last_label_time = $realtime;
@@ -485,6 +525,9 @@ module occ_tb;
         fail($sformatf("label %s taken after the core reset, the held label was %s", label_text(label),
                        label_text(held_data)));
       held_pending = 1'b0;
+    end else if (old_open && offer_edge <= old_last_edge && old_label(label)) begin
+      note($sformatf("label %s of the interrupted stream taken, loaded at vector-clock edge %0d after the core reset",
+                     label_text(label), offer_edge - (old_last_edge - OLD_LABEL_EDGES)));
     end else if (structure_mode) begin
       check_structure(label);
     end else begin
@@ -574,11 +617,28 @@ module occ_tb;
       bank_check = 1'b0;
       structure_start = 1'b1;
       structure_column = COLUMNS - 1;
+      old_open = 1'b0;
     end else if (armed && core && lbl_valid && !held_pending) begin
       label_taken(lbl_data);
       held_pending = 1'b1;
       held_data = lbl_data;
       note($sformatf("label %s held across the core reset", label_text(lbl_data)));
+    end
+
+    // A core reset alone keeps the interrupted stream's next labels for the first edges after the fall
+    if (armed && core && !vector) begin
+      if (!(old_open && vcycle < old_last_edge)) begin
+        for (int i = 0; i < exp_len; i++)
+          old_buf[i] = exp_buf[i];
+        old_len = exp_len;
+        old_idx = label_idx;
+        old_rows = rows_taken;
+        old_skip = skip_ok;
+        old_structure = structure_mode;
+        old_structure_column = structure_column;
+      end
+      old_open = 1'b1;
+      old_last_edge = vcycle + OLD_LABEL_EDGES;
     end
     if (core) begin
       scramble = 1'b0;
