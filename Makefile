@@ -31,6 +31,8 @@ help:
 	@echo "make ihp-netlist-bench  every bench run on the IHP reference netlist"
 	@echo "make xcheck      four-state simulation: no unknown output after reset"
 	@echo "make reset-skew  core reset alone swept across the vector clock, every reset pin delayed apart"
+	@echo "make reset-take  a held label taken at each vector-clock edge around a core reset alone"
+	@echo "make reset-cones no register that runs on through one reset samples what the other clears between edges"
 	@echo "make scan-shift  flush every scan chain of the placed netlist"
 	@echo "make cell-count  synthesized cells of both kits against 35,000"
 	@echo "make latency     survivor-cost and first-label latency against their limits"
@@ -67,7 +69,7 @@ early-ihp: $(OCC_IHP_BUILD)/1_synth.v
 
 # Full sign-off: every level from the checkout to GDS, the command, and the
 # project's own scripts. Only SIGNOFF PASS with every script passing counts.
-SIGNOFF_SCRIPTS := xcheck reset-skew latency scan-shift cell-count check-floorplan clock-tree idle-power views-link views-arcs pg-netlist abstract-route bench-ihp early-ihp ihp-timing ihp-netlist-bench
+SIGNOFF_SCRIPTS := xcheck reset-skew reset-take reset-cones latency scan-shift cell-count check-floorplan clock-tree idle-power views-link views-arcs pg-netlist abstract-route bench-ihp early-ihp ihp-timing ihp-netlist-bench
 
 signoff: gds views
 	@status=0; mkdir -p $(RUNS); \
@@ -92,4 +94,4 @@ ci-lanes: ci-layout ci-checks .WAIT cell-count
 ci-layout: place .WAIT check-floorplan .WAIT early scan-shift
 
 .NOTPARALLEL: ci-checks
-ci-checks: model-check xcheck reset-skew latency bench bench-ihp ihp-synth early-ihp ihp-timing ihp-netlist-bench
+ci-checks: model-check xcheck reset-skew reset-take reset-cones latency bench bench-ihp ihp-synth early-ihp ihp-timing ihp-netlist-bench

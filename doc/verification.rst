@@ -116,20 +116,59 @@ Core reset against the label output
 registers reach them at different times. The bench's zero-delay runs can't show this. Yosys flattens the block's RTL and splits every
 register into single flops. ``scripts/reset_skew.py`` then gives each flop's asynchronous reset pin a delay of its own, from 0 to 400 ps
 in steps of 100 ps, chosen by a seeded hash. Three seeds run side by side in Icarus with the kit's cell and SRAM models.
-``tb/occ_reset_skew_tb.sv`` puts a label source in place of the traceback's label register, which the write-side reset clears after
+``tb/occ_reset_skew_tb.sv`` puts a label source in place of the traceback's label register, which the core reset clears after
 200 ps, and labels each word ``{~n, n}`` by its write count. It drops ``rst_n`` alone for 60 ns at 150 offsets, 0.1 ns apart, after a
 ``vclk`` edge, in each of three states: the FIFO empty with both pointers at a nonzero count, labels flowing with ``lbl_ready`` high,
 and a label held with ``lbl_ready`` low until 100 ns after the reset. A taken word fails the run if its halves disagree (a word that
-mixes labels), if it is not the next label owed, or if it was written before the reset and loaded later than the first ``vclk`` edge
+mixes labels), if it is not the next label owed, or if it was written before the reset and loaded later than the third ``vclk`` edge
 after the fall. An offered label that changes or goes before it is taken fails it too.
 
 Seen to fail on a bad input: on the RTL of 0ce8bb3, before the read side's change, all three seeds fail by offering labels again: seed 1
 six times (twice in the empty state, four times while flowing), seed 2 four times and seed 3 three times, each with the fall 14.2 to
-14.9 ns after a ``vclk`` edge. On 3b53d93 every seed passes its 450 resets, with 8,356 to 8,359 labels written and 6,267 to 6,269 taken.
+14.9 ns after a ``vclk`` edge. A label of the interrupted stream may be loaded at the first three ``vclk`` edges after the fall, as the
+interface allows. With a bound of one edge, the new output register (before the vector reset's clear moved to ``clk`` edges) failed 151
+of seed 1's 450 resets, with labels loaded at the second edge, so the bound is checked.
 
-What it does not cover: the simulation has no metastability, and it delays reset pins only, not the nets that carry ``flush_rst_n``
-to the output register. The two cases that the design review lists as open (a late-settling ``lbl_valid``, and the first label after
-a vector reset loaded in part) are therefore not exercised.
+What it does not cover: the simulation has no metastability, and it delays reset pins only. It never takes a held label during the
+flush, since ``lbl_ready`` stays low until 100 ns after the reset.
+
+Held label taken around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make reset-take`` (``scripts/reset_take.sh`` and ``tb/occ_reset_take_tb.sv``, in ``make ci`` and ``make signoff``) runs the RTL in Icarus
+with the kit's cell and SRAM models. Labels flow from random beats, each with its own vectors, until ``lbl_ready`` has been low for eight
+``vclk`` edges, so that a label is on offer and the FIFO is full. ``rst_n`` then falls alone for 60 ns, and ``lbl_ready`` rises before one
+chosen ``vclk`` edge and stays high. The chosen edge runs from the first edge after the fall to the sixth after ``rst_n`` rises, ten
+edges, each at two of three fall phases (1.0, 7.5 and 14.0 ns after a ``vclk`` edge), 20 cases in all. A case fails on a label taken
+twice, on a change of the held label before it is taken, on a label of the interrupted row loaded after the third edge or out of order,
+and on a first label after the reset other than column 239 of the new row 0 followed by the labels written after it.
+
+Seen to fail on a bad input: on the RTL of a953acf, 12 of the 20 cases fail, each taking the held label a second time ("label 3ae80583
+(column 235) taken twice in a row, at e4" for a take at the third edge). The current RTL passes all 20. Two mutants of the RTL made for
+the trial failed it too: a flush that does not clear the read pointer, and an output register that the core reset clears.
+
+Reset cones
+~~~~~~~~~~~
+
+``make reset-cones`` (``scripts/reset_cones.sh`` and ``scripts/reset_cones.py``, in ``make ci`` and ``make signoff``) checks on the RTL that
+no register that runs on through one reset samples logic that the other reset changes between clock edges, except through a
+synchronizer of its own clock. Yosys flattens the RTL to single-bit gates and flops, with ``scan_mode`` and ``scan_en`` low as in the
+functional constraints. For each reset pin the script marks every signal that the pin changes without a clock edge: the pin, the flops
+that it clears asynchronously and the logic behind them. A flop is held by a reset when that reset, asserted, makes its next state
+constant, asynchronously or at the clock. Every flop held by one reset alone, every flop of ``vclk`` without a reset, and every clock gate
+that clocks such flops, is then checked against the other reset. It fails if the cone into any of its pins other than the clock and its
+own reset holds a marked signal, unless the flop is the first stage of an ``occ_sync`` that feeds only its next stage.
+
+On the current RTL it checks 64 flops held by ``vrst_n`` alone against ``rst_n`` and 262 flops held by ``rst_n`` alone against ``vrst_n``,
+and passes. The 6 synchronizer first stages that each reset reaches are ``u_flush_sync`` and ``u_write_sync`` for ``rst_n``, and
+``u_drop_sync`` and ``u_read_sync`` for ``vrst_n``. It does not check the 3,580 flops of ``clk`` without a reset, the SRAMs or the clock gates
+of such flops, because reset registers of ``clk`` qualify their data. It reports how many of them sample marked logic, which is none.
+A flop that a reset clears at the clock from an asynchronous source, such as ``store_count``, counts as clean, although it can settle late
+at that one edge.
+
+Seen to fail on a bad input: on the RTL of a953acf it fails with 9 crossings. ``lbl_valid`` and ``lbl_data`` sample ``flush_rst_n``, and
+``in_ready`` samples the traceback's bank hold through seven flops that ``vrst_n`` cleared asynchronously (``capture_valid``,
+``label_valid``, ``pending``, ``rank_valid``, ``read_issued``, ``run``, ``run_bank``).
 
 Latency targets
 ~~~~~~~~~~~~~~~

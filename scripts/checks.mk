@@ -4,7 +4,7 @@ OCC_BUILD ?= build/occ
 OCC_IHP_BUILD ?= build/occ_ihp
 SCAN_ODB ?= $(OCC_BUILD)/4_5_place.odb
 
-.PHONY: xcheck reset-skew scan-shift cell-count latency idle-power clock-tree views-arcs views-link pg-netlist abstract-route w-smooth-proof
+.PHONY: xcheck reset-skew reset-take reset-cones scan-shift cell-count latency idle-power clock-tree views-arcs views-link pg-netlist abstract-route w-smooth-proof
 
 # Four-state outputs after reset, RTL in Icarus
 xcheck:
@@ -13,6 +13,14 @@ xcheck:
 # Core reset alone against the label output, every reset pin delayed apart, in Icarus
 reset-skew:
 	scripts/reset_skew.sh
+
+# Held label taken at each vclk edge around a core reset alone, in Icarus
+reset-take:
+	scripts/reset_take.sh
+
+# No register that runs through one reset samples logic that the other changes asynchronously, on the flattened RTL
+reset-cones:
+	scripts/reset_cones.sh
 
 # Flush every scan chain of the stitched netlist at 20 MHz
 scan-shift: $(SCAN_ODB)

@@ -4,7 +4,7 @@
 // pin has a delay of its own (scripts/reset_skew.sh). A label source takes
 // the place of the traceback's label register, so that the FIFO can be
 // filled at once and to any pointer. The source's register is cleared by the
-// write-side reset after a delay of its own, as the register it replaces.
+// core reset after a delay of its own, as the register it replaces.
 //
 // Each round drops rst_n alone at a given offset after a vclk edge, with the
 // vector reset high throughout, in one of three states:
