@@ -174,6 +174,28 @@ proc pin_path {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Add a clock cell between a net and some of its loads
+# The cell is placed at x, y (um) and legalized later.
+proc add_clock_cell {master_name name net loads x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output_net
+  }
+  set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  $input connect $net
+  $output connect $output_net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $output_net
+}
+
 # Return the latest rising arrival at a pin, in ns
 proc pin_arrival {iterm} {
   return [get_property [get_pins [pin_path $iterm]] arrival_max_rise]

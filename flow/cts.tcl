@@ -12,27 +12,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Add a clock cell between a net and some of its loads
-# The cell is placed at x, y (um) and legalized later.
-proc add_clock_cell {master_name name net loads x y} {
-  global block dbu
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  set output_net [odb::dbNet_create $block ${name}_net]
-  $output_net setSigType CLOCK
-  foreach load $loads {
-    $load disconnect
-    $load connect $output_net
-  }
-  set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-  $input connect $net
-  $output connect $output_net
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $output_net
-}
-
 # Return the mean location of some pins
 proc centroid {iterms} {
   set sum_x 0.0

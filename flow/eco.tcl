@@ -73,10 +73,58 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+global_route -start_incremental
+
+# Pad the leaves that the routed tree clocks early
+# The tree stage pads on placement estimates. A leaf far from its tap can
+# still come out early once routed: on run P29 the read gate of u_bp1 sat
+# 1 mm below its tap and clocked its SRAM 0.608 ns before the latest
+# register. Here the arrivals come from the extracted wires, and delay cells
+# go in front of each leaf whose first sink is more than the goal ahead of
+# the latest sink. The goal leaves 0.15 ns of the 0.6 ns limit for the
+# routing that follows, and a leaf short by less than 0.14 ns gets none.
+set skew_goal 0.45
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.48
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.35
+  sky130_fd_sc_hd__clkbuf_2 0.19
+}
+set leaves {}
+set latest 0.0
+foreach sink [clock_sinks [[$block findBTerm clk] getNet] 1] {
+  if {[string match *__diode_* [[[$sink getInst] getMaster] getName]]} continue
+  set arrival [pin_arrival $sink]
+  dict lappend leaves [[[[$sink getNet] getFirstOutput] getInst] getName] $arrival
+  set latest [expr {max($latest, $arrival)}]
+}
+set pads 0
+dict for {name arrivals} $leaves {
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set needed [expr {min($latest - $skew_goal + 0.05 - $first, $latest - [tcl::mathfunc::max {*}$arrivals])}]
+  if {$needed < 0.14} continue
+  set leaf [$block findInst $name]
+  set input [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]} }] 0]
+  if {[regexp {^clk_(node|line|root)} $name] || $input eq ""} {
+    puts "eco: FAIL, leaf $name arrives at [format %.3f $first] ns and can't be padded"
+    exit 1
+  }
+  lassign [pin_location $input] x y
+  set count 0
+  foreach {master delay} $delay_cells {
+    while {$needed >= $delay - 0.05} {
+      add_clock_cell $master ${name}_eco_pad_$count [$input getNet] [list $input] [expr {$x - 3}] $y
+      set needed [expr {$needed - $delay}]
+      incr count
+    }
+  }
+  puts "eco: leaf $name, first sink at [format %.3f $first] ns of [format %.3f $latest], $count delay cells"
+  incr pads $count
+}
+puts "eco: $pads delay cells in front of early leaves"
+
 # Repair slew, capacitance, setup and hold on the extracted wires
 # The margins lift the few endpoints under 0.40 ns of setup and 0.05 ns of
 # hold. With a 0.03 ns hold margin, trial E6 ended at 0.038 ns on vclk at ff.
-global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0.40
 repair_timing -hold -hold_margin 0.05
