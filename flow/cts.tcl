@@ -98,8 +98,7 @@ set regions [partition $points $tree_levels]
 # Make the regions compact
 # A median cut can leave a sparse region long and thin, and its tap then
 # drives 1.5 mm of wire. Ten rounds of k-means from the cut regions' centres
-# move each sink to the nearest centre, and the taps are then ordered by the
-# same median cuts, so that neighbours share their parent node.
+# move each sink to the nearest centre.
 set centers [lmap region $regions { list [expr {[tcl::mathop::+ {*}[lmap point $region { lindex $point 1 }]] / [llength $region]}] \
   [expr {[tcl::mathop::+ {*}[lmap point $region { lindex $point 2 }]] / [llength $region]}] }]
 for {set round 0} {$round < 10} {incr round} {
@@ -121,8 +120,48 @@ for {set round 0} {$round < 10} {incr round} {
     [expr {[tcl::mathop::+ {*}[lmap point $region { lindex $point 1 }]] / [llength $region]}] \
     [expr {[tcl::mathop::+ {*}[lmap point $region { lindex $point 2 }]] / [llength $region]}]]} }]
 }
-set order [partition [lmap center $centers index [lsearch -all $centers *] { list $index {*}$center }] $tree_levels]
-set regions [lmap group $order { lindex $members [lindex $group 0 0] }]
+# Pair the centres level by level into the tree
+# Each level takes the pairing with the least sum of squared distances, so
+# that siblings are neighbours. Median cuts of the centres had paired a tap
+# 1.5 mm from its sibling on run P30, and the tree stage then padded 379
+# leaves up to a latest sink of 3.65 ns.
+proc pair_cost {nodes used} {
+  global pairings
+  if {[info exists pairings($used)]} {
+    return $pairings($used)
+  }
+  set count [llength $nodes]
+  set first 0
+  while {$used & (1 << $first)} {
+    incr first
+  }
+  set best [list 1e30 {}]
+  lassign [lindex $nodes $first] first_x first_y
+  for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+    if {$used & (1 << $second)} continue
+    lassign [lindex $nodes $second] second_x second_y
+    set distance [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+    set rest [expr {($used | (1 << $first) | (1 << $second)) == (1 << $count) - 1 ? [list 0.0 {}] \
+      : [pair_cost $nodes [expr {$used | (1 << $first) | (1 << $second)}]]}]
+    set total [expr {$distance * $distance + [lindex $rest 0]}]
+    if {$total < [lindex $best 0]} {
+      set best [list $total [concat [list $first $second] [lindex $rest 1]]]
+    }
+  }
+  set pairings($used) $best
+  return $best
+}
+set nodes [lmap center $centers index [lsearch -all $centers *] { list {*}$center [list $index] }]
+while {[llength $nodes] > 1} {
+  array unset pairings
+  set pairs [lindex [pair_cost $nodes 0] 1]
+  set nodes [lmap {first second} $pairs {
+    lassign [lindex $nodes $first] first_x first_y first_order
+    lassign [lindex $nodes $second] second_x second_y second_order
+    list [expr {($first_x + $second_x) / 2}] [expr {($first_y + $second_y) / 2}] [concat $first_order $second_order]
+  }]
+}
+set regions [lmap index [lindex $nodes 0 2] { lindex $members $index }]
 
 # Place a tap at the mean of each region and each node midway between its two children
 set region_of [dict create]
