@@ -15,7 +15,8 @@ routed (``runs/p15_routed_estimate.rst``). Rows 48 to 58 come from a separate re
 met3 and met4, read against the requirements, the specification's clock sections and the flow scripts before its first routing run
 (P21, ``runs/p21_held_tree.rst``). Rows 59 to 62 come from a report on a core reset alone, which showed that row 18's fix fails where
 the reset reaches the flops at different times, and from a reading of every reset crossing of that kind in the RTL. Row 63 comes from
-the release run P28 that followed. Their last column names the release run P29 (``runs/p29_release.rst``).
+the release run P28 that followed, row 64 from a second report on a core reset alone, and rows 65 and 66 from the release runs P29
+and P30. The last column of rows 59 to 66 names the release run P31 (``runs/p31_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -478,15 +479,14 @@ the release run P28 that followed. Their last column names the release run P29 (
        16 and the read pointer's clear 150 ps late, a load offered the first label of the last row again. A load in the setup window could take bits of two
        words, and ``lbl_valid`` could go metastable.
      - serious
-     - The read side and the output register take the vector reset alone. ``flush_rst_n`` falls at once with ``rst_n`` and stops new
-       offers. ``read_flush``, two stages later, stops the loads and the reads at a ``vclk`` edge and clears the read pointer at each
-       edge while it is high. The write pointer's synchronizer has three stages, so its jump to zero arrives after the loads have
-       stopped. Once a label has been offered since the last vector reset, the word register loads with the reads, so only the offer
-       can be withheld. The read side is clear by the fourth ``vclk`` edge after the fall, before the core side leaves reset, when
-       ``vclk`` runs at its rated period (interface, Resets).
+     - The read side and the output register take the vector reset alone. ``read_flush``, ``flush_rst_n`` through two ``vclk``
+       stages, stops the loads and the reads at a ``vclk`` edge and clears the read pointer at each edge while it is high. The write
+       pointer's synchronizer has three stages, so its jump to zero arrives after the loads have stopped. The output register loads
+       only from ``vclk`` flops (row 62). The read side is clear by the fifth ``vclk`` edge after the fall, before the core side leaves
+       reset, when ``vclk`` runs at its rated period (interface, Resets).
      - ``make reset-skew``: fails on 0ce8bb3 with all three seeds (labels offered again), passes on 3b53d93. ``test=core_reset``,
        ``test=resets`` and ``test=scan_mode`` on the locked testbench.
-     - Holds on P29: ``make reset-skew`` and signoff's bench pass on its RTL and netlists.
+     - Holds on P31: ``make reset-skew``, ``make reset-take`` and signoff's bench pass on its RTL and netlists.
    * - 60
      - The write side's reset clears ``write_count``, the FIFO's slot index, while the store clock's gate can still pass a write at
        that edge. The write could then land on a slot whose bits are a part of the old index, which can be the slot that the read side
@@ -496,33 +496,32 @@ the release run P28 that followed. Their last column names the release run P29 (
        reset lands goes to the next free slot, which the read side does not present and which the flush empties.
      - Reading of ``occ_label_fifo``. ``make reset-skew`` runs its flowing state across such writes. It did not fail on this case on
        0ce8bb3, where it failed on row 59's.
-     - Holds on P29: ``make reset-skew`` passes.
+     - Holds on P31: ``make reset-skew`` passes.
    * - 61
-     - Other reset crossings of the same kind. With ``vrst_n`` alone, the traceback clears at once while ``in_ready``, in the core
-       reset's domain, samples its bank hold.
-     - note
-     - Not changed. A clean capture of either value is right for ``in_ready``: the old hold keeps it low one cycle longer, and the
-       cleared hold is the reset's own effect. A bit that glitches while the traceback's flops clear can only show a bank as held.
-       The rest read: the traceback's SRAM reads (a read port, into the traceback, which is in reset), its clock-gate enables (the
-       registers behind them are in the same reset, and the FIFO storage is row 60), its row-end bank (no reset), the read pointer
-       into the core side's synchronizer (both in reset while ``rst_n`` and ``vrst_n`` are low together, and after ``rst_n`` alone the
-       read side clears before the write side leaves reset), and ``flush_rst_n`` into ``u_flush_sync`` (one clock).
-     - Reading of ``occ.sv``, ``occ_row_ctrl`` and ``occ_traceback``. ``test=vector_reset`` and ``test=resets``.
-     - Holds on P29: signoff's bench passes. ``in_ready``'s flop can still settle late when the hold clears within its setup window,
-       as any single capture of an asynchronous change.
+     - Other reset crossings of the same kind. With ``vrst_n`` alone, the traceback cleared at once while ``in_ready``, in the core
+       reset's domain, sampled its bank hold. ``make reset-cones`` found it through seven flops (``capture_valid``, ``label_valid``,
+       ``pending``, ``rank_valid``, ``read_issued``, ``run``, ``run_bank``).
+     - serious
+     - The traceback and the FIFO's write side take the core reset at once and the vector reset as a clear at ``clk`` edges, through
+       ``u_vector_reset`` and the two stages of ``u_drop_sync`` (commit 89f4b9e). Rows are now dropped up to the fourth ``clk`` edge
+       after ``vrst_n`` rises, against the second (interface, Resets). Earlier this row was left as a note, because either clean value
+       of ``in_ready`` is right, but a late-settling ``in_ready`` drives the port and the take at once.
+     - ``make reset-cones`` on the flattened RTL: fails on a953acf with these seven and row 62's two, passes on 89f4b9e with no flop,
+       SRAM or clock gate of ``clk`` left sampling what ``vrst_n`` clears between edges. ``test=vector_reset`` and ``test=resets``.
+     - Holds on P31: ``make reset-cones`` passes, and signoff's bench on its RTL and netlists.
    * - 62
-     - Open from row 59. Two cases are left, both only when ``rst_n`` falls within the setup and hold window of a ``vclk`` edge at
-       which the output register loads: ``lbl_valid`` takes ``flush_rst_n``'s fall there and can settle late in that cycle, and, if no
-       label has been offered since the last vector reset, the word register takes it too, so the word offered at that edge can be
+     - Open from row 59. Two cases were left, both only when ``rst_n`` falls within the setup and hold window of a ``vclk`` edge at
+       which the output register loads: ``lbl_valid`` took ``flush_rst_n``'s fall there and could settle late in that cycle, and, if no
+       label had been offered since the last vector reset, the word register took it too, so the word offered at that edge could be
        loaded in part.
      - serious
-     - Not mended. The locked testbench offers no label after ``rst_n`` falls and wants ``lbl_data`` zero after a vector reset until
-       the first offer, in a simulation without delays, and only a signal that acts at once meets that. A form with the offer behind
-       ``read_flush`` as well was built and run: its ``lbl_valid`` is clean, and it offers up to two labels of the interrupted row
-       after the fall. The locked testbench then failed ``test=core_reset``, ``test=resets`` and ``test=scan_mode`` (a label "sent
-       before the row's last beat was taken"), and signoff's coverage and mutants could not run. Which form to keep is open.
-     - Not covered: ``make reset-skew`` has no metastability and delays reset pins only.
-     - Open on P29.
+     - The locked testbench now accepts labels of the interrupted stream loaded at the first three ``vclk`` edges after the fall. The
+       output register offers only while ``read_flush`` is low, so ``lbl_valid`` and ``lbl_data`` load only from ``vclk`` flops,
+       ``lbl_ready`` and the FIFO word that the synchronized write pointer shows, and ``lbl_data`` loads only with an offer (commit
+       89f4b9e). ``flush_rst_n`` reaches the output register only through ``u_flush_sync``.
+     - ``make reset-cones`` (fails on a953acf on ``lbl_valid`` and ``lbl_data``), ``make reset-take``, ``make reset-skew`` with the
+       bound of three edges, and the locked testbench's ``test=core_reset``, ``test=resets`` and ``test=scan_mode``.
+     - Holds on P31: ``make reset-cones``, ``make reset-take``, ``make reset-skew`` and signoff's bench pass.
    * - 63
      - Found by the release run P28 of 3b53d93, not by a reading. The stitcher ended scan chain 7 on the write pointer
        synchronizer's second stage, which now feeds a third stage, so that stage fed ``scan_out[7]`` as well. ``signoff``'s
@@ -531,5 +530,30 @@ the release run P28 that followed. Their last column names the release run P29 (
      - The stitcher ends no chain on a synchronizer stage other than the last (commit 8d7ff07). Chain 7 now ends on
        ``u_write_sync.g_third.third_stage[0]``.
      - ``signoff`` crossings, on the final netlist.
-     - Holds on P29: crossings passes.
-
+     - Holds on P31: crossings passes.
+   * - 64
+     - Found by a report on a953acf. With a label on offer and ``lbl_ready`` low when ``rst_n`` falls alone, a take during the flush
+       left ``lbl_valid`` high and ``lbl_data`` unchanged, because the output register changed ``lbl_valid`` only when it could load.
+       The label was taken again at every edge until the flush ended. The locked testbench's ``test=core_reset`` showed it at seed 3.
+     - serious
+     - A take clears ``lbl_valid`` at its edge whatever the flush (commit 89f4b9e).
+     - ``make reset-take``: 12 of 20 cases fail on a953acf, every one that takes the held label at the third to the eighth edge, and
+       all pass on 89f4b9e. ``test=core_reset`` at seed 3 runs in both kits' bench configurations, and fails on a953acf with the sky130 wrappers.
+     - Holds on P31: ``make reset-take`` and signoff's bench, both kits' configurations, pass.
+   * - 65
+     - Found by the release run P29 of 8d7ff07, not by a reading. ``make clock-tree`` read the core clock's skew at ss as 0.608 ns. The
+       earliest sink was ``u_bp1``'s SRAM read clock at 2.663 ns: its read gate sits 1 mm below its tap, the tree stage's estimate made
+       it late, so it got no delay cell, and its routed wire on met3 and met4 made it early.
+     - serious
+     - The ECO times every clock sink on its own extraction and puts delay cells in front of each leaf whose first sink is more than
+       0.45 ns ahead of the latest (commit 00a74af).
+     - ``make clock-tree``. Trial E7, the ECO alone on P29's routed database: 6 delay cells, skew 0.529 ns at ss.
+     - Holds on P31: ``make clock-tree`` 2.972 to 3.458 ns at ss, skew 0.487 ns. The ECO padded no leaf there, because after the tree stage's new pairing (commit 248beb9, row 66) no first sink came 0.54 ns or more ahead of the latest.
+   * - 66
+     - Found by the release run P30 of 00a74af, not by a reading. The tree stage's median cuts of the sixteen tap centres paired taps
+       1.5 mm apart, and its estimate put the latest sink at 3.65 ns, so the routed insertion delay would have passed 3.5 ns.
+     - serious
+     - Each level of the tree takes the pairing with the least sum of squared distances, over every pairing of that level (commit
+       248beb9).
+     - The tree stage's own estimate. Trial C1, the tree stage alone on P30's placement: latest sink 3.428 ns.
+     - Holds on P31: ``make clock-tree`` reads the latest sink at 3.458 ns at ss against 3.5 ns.

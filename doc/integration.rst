@@ -4,14 +4,15 @@ Integration notes
 The block ``occ`` is one flat hardened level of 2,943.54 by 1,849.60 um with seven SRAM macros inside. It routes on met1 to met4 and
 leaves met5 to you. You place it as a hard macro, connect its signal pins, drive its two clocks and two resets, and join its met4
 supply straps with met5 straps of your own. This document gives what you must provide and what you receive. Every figure names the run
-that measured it. The views below come from release 1.2's release run P29 (commit 8d7ff07), ``make signoff`` from a clean checkout.
+that measured it. The views below come from release 1.3's release run P31 (commit 248beb9), ``make signoff`` from a clean checkout.
 Figures that name run P9 were measured on release 1.0's layout, which P12 rebuilt byte for byte, and were not measured again.
 
 The full ``signoff`` run on the database and layout of the release run gave SIGNOFF PASS. It covers routing, DRC, LVS, antennas,
-timing in both modes at every corner, slew, power, the power grid and static IR drop. Every one of the project's own checks passes but
-``make clock-tree``: the core clock's insertion delay is 2.663 to 3.271 ns at ss against 3.5 ns, but its skew is 0.608 ns against 0.6
-ns. So release 1.2 is not signed off, and release 1.1 (run P23, commit 3574e2e) is. The clock figures below are the ones that the
-views carry.
+timing in both modes at every corner, slew, power, the power grid and static IR drop. Every one of the project's own checks passes,
+``make clock-tree`` included: the core clock's insertion delay is 2.972 to 3.458 ns at ss against 3.5 ns, with 0.487 ns of skew
+against 0.6 ns. Two of the flow's own targets stay open in ``signoff/pending`` (the held clock wire and the ECO's rerouted nets), so
+release 1.3 is not signed off as a release, and release 1.1 (run P23, commit 3574e2e) stays the last one that is. The clock figures
+below are the ones that the views carry.
 
 Hand-off views
 --------------
@@ -29,23 +30,23 @@ views in place.
      - Built by
    * - ``occ.gds``
      - layout, with the kit's cell and SRAM layouts merged in
-     - run P29, commit 8d7ff07
+     - run P31, commit 248beb9
    * - ``occ.lef``
      - abstract: signal pins on met2 and met3, supply pins ``VPWR`` and ``VGND`` on the met4 straps, obstructions on the wells and on
        li1 to met4
-     - run P29, commit 8d7ff07
+     - run P31, commit 248beb9
    * - ``occ.v``, ``occ_pg.v``
      - netlist without and with supply connections, with the scan chains stitched
-     - run P29, commit 8d7ff07
+     - run P31, commit 248beb9
    * - ``occ_ss.spef``, ``occ_ff.spef``, ``occ_tt.spef``
      - parasitics extracted by OpenRCX with the kit's maximum, minimum and nominal rules
-     - run P29, commit 8d7ff07
+     - run P31, commit 248beb9
    * - ``occ_ss.lib``, ``occ_ff.lib``, ``occ_tt.lib``
      - timing views of the functional mode at ss 1.60 V 100 C, ff 1.95 V -40 C and tt 1.80 V 25 C
-     - run P29, commit 8d7ff07
+     - run P31, commit 248beb9
    * - ``occ_func.sdc``, ``occ_shift.sdc``
      - constraints of the functional and the scan shift mode, as the block is timed
-     - run P29, commit 8d7ff07
+     - run P31, commit 248beb9
 
 Each timing view comes from an OpenROAD session that loads only its own corner, so that the fast view carries fast clock-to-output
 delays. The views are written without the board's driving cell, so every arc starts at the block's pin and you time your own driver in
@@ -58,28 +59,28 @@ release into the reset synchronizers. ``scan_en`` and ``scan_mode`` carry no arc
 
 The SDC files hold the mode's constraints as the block's own timing reads them, with propagated clocks, the board's ``buf_2`` drive, a
 20 fF load and the derates. The port delays count from the clock pin of one register near the mean clock arrival at ss and ff
-(``-reference_pin``), so they apply to this netlist only. In run P29 these registers are ``u_decoder.blk_vec[30]$_DFFE_PP_`` on
-``clk`` and ``u_label_fifo.read_gray[2]$_DFFE_PN0P_`` on ``vclk`` (run P9: ``u_config.rs_bias[12]$_DFFE_PP_`` and
+(``-reference_pin``), so they apply to this netlist only. In run P31 these registers are ``u_traceback.label_data[6]$_DFFE_PP_`` on
+``clk`` and ``u_label_out.lbl_data[15]$_DFFE_PN0P_`` on ``vclk`` (run P9: ``u_config.rs_bias[12]$_DFFE_PP_`` and
 ``u_label_out.lbl_data[27]$_DFFE_PN0P_``).
 
-When ``flow/views.sh`` built the views of runs P9, P12, P23 and P29, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133
+When ``flow/views.sh`` built the views of runs P9, P12, P23, P29 and P31, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133
 pins, two of them supplies), read each Liberty view back in OpenSTA (137 pins and 216 arc sets each) and read each SPEF back onto the
 final database right after writing it. ``make views-arcs`` compares the clock-tree path arcs of the three Liberty views with
 ``report_clock_latency`` on the final database and each view's SPEF, one corner a session, without derates and without a driving
-cell. On run P29's views all 24 arcs agree within 0.004 ps. Neither ``occ.gds`` nor the kit's SRAM layout holds a met5
+cell. On run P31's views all 24 arcs agree within 0.01 ps. Neither ``occ.gds`` nor the kit's SRAM layout holds a met5
 or via4 shape. ``occ.gds`` is the same file on which the full ``signoff`` run of the release run checked DRC and LVS.
 
 ``make views-link`` (``scripts/views_link.sh``, part of ``make signoff``) then reads the views as a top level would, each in a fresh
-session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (410,960 instances on P29), and for each corner a
+session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (411,300 instances on P31), and for each corner a
 top with one instance of ``occ`` linked to the abstract and that corner's Liberty view and timed with both clocks at its ports. On the
 release run the abstract, each timing view and the netlist name the same 131 signal pins with the same directions, and each of the 127
 signal pins other than the clocks and the two test controls carries a timing path through the view at ss, ff and tt.
 
 ``make pg-netlist`` reads ``occ_pg.v`` back against the kit's LEF and the SRAM's LEF, checks that every cell's and macro's supply pins
 sit on ``VPWR`` and ``VGND`` as the cell expects, and compares every instance and connection with ``occ.v`` and the final database. On
-run P29's views it found every supply pin on its own rail and no difference in 410,960 instances. ``make abstract-route``
+run P31's views it found every supply pin on its own rail and no difference in 411,300 instances. ``make abstract-route``
 places the abstract in a larger trial die, routes 35 of its signal pins (both clocks among them) to the die's own pins, drops vias
-from met5 straps onto its supply pins at the IR-drop check's feed points, and reports the detailed router's violations. On runs P21 and P29
+from met5 straps onto its supply pins at the IR-drop check's feed points, and reports the detailed router's violations. On runs P21, P29 and P31
 it routed without a violation and fed every feed point, once the feed points had left out the short stripe pieces at the SRAM
 rings that the abstract writes as obstructions. Route to the supply pins on the long met4 stripes, not onto those pieces.
 
@@ -153,10 +154,10 @@ Clocks
 ``clk`` and ``vclk`` are asynchronous, so declare them so at the top level. The block bounds its own crossing with maximum-delay
 constraints, and the timing views hold no arc between the two clocks.
 
-The insertion delays below are the clock-tree path arcs of the run P29 views, for the rising edge. They include every register and SRAM
+The insertion delays below are the clock-tree path arcs of the run P31 views, for the rising edge. They include every register and SRAM
 clock pin and assume a sharp edge at the block's pin, without derate.
 
-.. list-table:: Insertion delay in the timing views, run P29 (ns)
+.. list-table:: Insertion delay in the timing views, run P31 (ns)
    :header-rows: 1
 
    * - Corner
@@ -165,29 +166,29 @@ clock pin and assume a sharp edge at the block's pin, without derate.
      - ``vclk`` earliest
      - ``vclk`` latest
    * - ss 1.60 V 100 C
-     - 2.434
-     - 3.013
-     - 1.032
-     - 1.056
+     - 2.729
+     - 3.192
+     - 1.009
+     - 1.047
    * - tt 1.80 V 25 C
-     - 1.394
-     - 1.709
-     - 0.594
-     - 0.607
+     - 1.546
+     - 1.813
+     - 0.582
+     - 0.605
    * - ff 1.95 V -40 C
-     - 0.953
-     - 1.151
-     - 0.406
-     - 0.416
+     - 1.050
+     - 1.224
+     - 0.395
+     - 0.412
 
 The arcs are scalar, so a slow edge from your driver does not appear in them. With a ``buf_2`` at the pin, as the block's constraints
 assume, the mean arrival rises by 0.10 ns on ``clk`` and 0.11 ns on ``vclk`` at ss (run P9).
 
 The port budgets count from the mean clock arrival at the block's registers, and the port registers (97 on ``clk``, 42 on ``vclk``)
-lie within the port skew below of that mean. Both come from the clocks check of run P29's full ``signoff`` run, which measures them
+lie within the port skew below of that mean. Both come from the clocks check of run P31's full ``signoff`` run, which measures them
 with the ``buf_2`` drive and the derates, against its bar of 0.5 ns for the port skew.
 
-.. list-table:: Mean clock arrival and port skew, run P29 (ns)
+.. list-table:: Mean clock arrival and port skew, run P31 (ns)
    :header-rows: 1
 
    * - Corner
@@ -196,20 +197,20 @@ with the ``buf_2`` drive and the derates, against its bar of 0.5 ns for the port
      - ``vclk`` mean arrival
      - ``vclk`` port skew
    * - ss
-     - 2.829
-     - 0.253
-     - 1.153
-     - 0.012
+     - 3.028
+     - 0.114
+     - 1.147
+     - 0.009
    * - tt
-     - 1.605
-     - 0.123
-     - 0.660
-     - 0.007
+     - 1.721
+     - 0.052
+     - 0.659
+     - 0.006
    * - ff
-     - 1.092
-     - 0.073
-     - 0.451
-     - 0.005
+     - 1.164
+     - 0.030
+     - 0.448
+     - 0.004
 
 The port budgets are the specification's limits.
 
@@ -360,15 +361,15 @@ next table.
      - 1.79% (32.3 mV)
      - SRAM ``u_dc2``
      - 1.21% (21.7 mV)
-     - P29, full ``signoff``
+     - P31, full ``signoff``
    * - ``VGND``
      - 1.75% (31.5 mV)
      - SRAM ``u_dc2``
      - 1.25% (22.5 mV)
-     - P29, full ``signoff``
+     - P31, full ``signoff``
 
-These figures come from a static analysis at tt with the activity of the testbench's sustained workload (118.5 mW in all on run
-P29). Release 1.1's run P23 read 1.80% and 1.70%, with 321 ``VGND`` feed points. Because the SRAM power is assumed, all these figures are estimates.
+These figures come from a static analysis at tt with the activity of the testbench's sustained workload (118.4 mW in all on run
+P31). Release 1.1's run P23 read 1.80% and 1.70%, with 321 ``VGND`` feed points. Because the SRAM power is assumed, all these figures are estimates.
 
 Test
 ----
@@ -474,12 +475,12 @@ The block leaves these to you:
 
 - met5 over the whole block, for your supply grid and routing. The abstract blocks li1 to met4 over the whole outline, and the layout
   holds no met5.
-- Metal density fill. The block has filler cells in its rows but no metal fill, and the DRC of run P29 did not check density. Fill the
+- Metal density fill. The block has filler cells in its rows but no metal fill, and the DRC of run P31 did not check density. Fill the
   block's area with the rest of the chip and check density there.
 - The SRAM figures. The kit gives the SRAM a typical Liberty view only, and every corner of the block uses it. The timing of every path
   into or out of an SRAM, the clock arrival at the SRAM clock pins, the SRAM power and the IR drop therefore rest on the typical view and
   on the 8 mW assumed for each SRAM, and are estimates. The block's constraints derate the SRAM's own delays by 10% instead of 5% to
   allow for this.
-- LVS and DRC inside the SRAMs. Run P29's LVS compared 410,960 instances, 42,534 nets and 133 ports with each SRAM as a black box, and
+- LVS and DRC inside the SRAMs. Run P31's LVS compared 411,300 instances, 42,686 nets and 133 ports with each SRAM as a black box, and
   its DRC did not look inside the SRAMs. The kit's SRAM layout is merged into ``occ.gds`` and is checked only by your own chip-level DRC
   and LVS.

@@ -79,9 +79,11 @@ makes no progress for 60 us.
        exactly at the bank rule
    * - ``test=extreme``
      - the extreme, random and carries cases in one stream
-   * - ``test=core_reset``
+   * - ``test=core_reset``, ``+seed=3``
      - 60 ns core resets in mid-row, with a label held (it stays, unchanged, and is delivered once), during a first label's crossing
-       and between a block's two beats, each followed by a beat in the first cycle of ``in_ready``
+       and between a block's two beats, each followed by a beat in the first cycle of ``in_ready``; labels of the interrupted stream
+       are accepted when loaded at the first three ``vclk`` edges after the fall, each the next one owed. At seed 3 the held label
+       is taken while the read side is flushed
    * - ``test=vector_reset``
      - vector resets ending 0 to 12 cycles after a row's last beat, and during delivery; afterwards only whole rows, in order
    * - ``test=resets``
@@ -345,9 +347,8 @@ Mutants and coverage
 --------------------
 
 signoff's mutant check draws 30 mutants over all modules and 20 in control logic, of which the bench runs must catch 26 and 14. The
-function sign-off of this RTL (``signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage -j 4``) catches 30 of 30
-(100%, with 2 more proved equivalent and 1 set aside by rule) and 19 of 20 (95.0%). Two mutants had survived earlier runs. The
-tests that now catch them are these:
+full ``signoff`` run of the release run P31 (RTL of 89f4b9e) catches 30 of 30 (100%, with 3 more proved equivalent and 1 set aside
+by rule) and 19 of 20 in control logic (95.0%). Two mutants had survived earlier runs. The tests that now catch them are these:
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +370,15 @@ and the other runs pass. The bench without the ``carries`` case passes every run
 run fails at the forward-gate assertion. The unmodified RTL passes every run.
 
 signoff's own mutant runs simulate the design as Yosys reads it, flattened and without assertions, and the bench must not reach inside
-the design. The busy-flag mutant therefore stays the one survivor of that check, within its bar for control logic.
+the design. The busy-flag mutant therefore survived that check whenever it was drawn.
+
+The survivor on P31 is ``u_traceback.label_valid`` without its asynchronous reset (``rtl/occ_traceback.sv``, line 195), drawn since
+89f4b9e changed that block. It is equivalent at the ports, by this reading, though signoff's prover, which starts from zeros, did
+not show it. Without the reset, ``label_valid`` keeps its value from the fall of the core reset to the next ``clk`` edge, and then
+takes ``start || rank_valid``, which the reset holds low. In that interval it reaches the FIFO's write enable, whose pointer the
+same reset holds at zero, so the store writes a slot that no read reaches before it is written again. It also reaches the traceback's
+busy, level and clock-gate logic, whose registers the same reset holds or carry data that only a later ``label_valid`` passes on, and
+``in_ready``, which the core reset holds low. No bench run can therefore catch it, and no test was added for it.
 
 W_SMOOTH reload
 ~~~~~~~~~~~~~~~

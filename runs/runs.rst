@@ -310,6 +310,27 @@ hold, overflow and DRC are judged only from the clock tree on.
      - 0 (router), clean (GDS)
      - 434,221 (``signoff`` figure)
      - ``p29_release.rst``
+   * - P30
+     - 89f4b9e
+     - ``make signoff`` from a clean clone of 00a74af, stopped at the start of detailed routing: the tree stage's estimate put the
+       latest sink at 3.65 ns (median cuts paired taps 1.5 mm apart)
+     - +0.017 (global routing estimate)
+     - not judged
+     - not judged
+     - 0
+     - not routed
+     - not recorded
+     - ``p31_release.rst``
+   * - P31
+     - 89f4b9e
+     - ``make signoff`` from a clean clone of 248beb9, release 1.3 (SIGNOFF PASS, every project script passed)
+     - +0.492
+     - 0
+     - +0.056 ff
+     - 0
+     - 0 (router), clean (GDS)
+     - 432,487 (``signoff`` figure)
+     - ``p31_release.rst``
 
 Synthesis counts
 ----------------

@@ -6,65 +6,68 @@ block row, and sends one label per block to the interpolator: fetch mode, vector
 repository is the sky130hd implementation at 75 MHz, a second source of the IHP SG13G2 part, with about 35,000 standard cells and seven
 512x32 SRAMs. The IHP netlist is synthesized from the same RTL as the reference.
 
-![Routed layout of the release run P29 (metal layers)](runs/occ_layout.png)
+![Routed layout of the release run P31 (metal layers)](runs/occ_layout.png)
 
-**Release 1.1 (commit 3574e2e) is what is signed off. Release 1.2 on main is not yet: one project target is missed.** The release run
-of main, P29, is `make signoff` from a clean clone of 8d7ff07 with an empty build folder (`runs/p29_release.rst`), and every figure
-below comes from it. The full `signoff` run gives SIGNOFF PASS (29 checks: lock, routing, DRC, LVS, antennas, timing in both
-modes at every corner, slew, clocks, power, the power grid and IR drop, equivalence, crossings, the bench on RTL and netlist, coverage
-and mutants), and every project script passes but `make clock-tree`: the core clock's skew at ss is 0.608 ns against 0.6 ns. The
-insertion delay, 2.663 to 3.271 ns, is within its 3.5 ns. The earlier run P28 of the same RTL read 0.587 ns. The miss stands in
-`signoff/pending`. `doc/release_notes.rst` says what 1.2 contains, what changed from 1.1, what was checked and its known limits.
+**Release 1.3 on main meets every target of the specification on its release run, and is not signed off as a release: two of the
+flow's own targets stay open.** The release run P31 is `make signoff` from a clean clone of 248beb9 with an empty build folder
+(`runs/p31_release.rst`), and every figure below comes from it. The full `signoff` run gives SIGNOFF PASS (29 checks: lock,
+routing, DRC, LVS, antennas, timing in both modes at every corner, slew, clocks, power, the power grid and IR drop, equivalence,
+crossings, the bench on RTL and netlist, coverage and mutants), and every project script passes, `make clock-tree` included (2.972 to
+3.458 ns at ss, skew 0.487 ns). `signoff/pending` still holds two rows of the flow's own, each missed by three attempts: nine of the
+33 upper clock nets lie under 90% on met3 and met4 after the ECO, and the ECO's detailed router re-lays nets that the ECO did not
+change. `signoff run --release` allows no open row, so it can't pass, and it was not run. Release 1.1 (commit 3574e2e) stays the
+last release signed off, and it has the defect of design review row 59. `doc/release_notes.rst` says what 1.3 contains, what
+changed from 1.2, what was checked and its known limits.
 
-Main changes the RTL after a report on a core reset alone (design review, rows 59 to 63). A core reset no longer clears the FIFO's
-read side while the output register loads from it: it stops new offers at once, and clears the read side only at `vclk` edges after
-the loads have stopped. `make reset-skew` sweeps such a reset across the `vclk` cycle with every reset pin delayed apart: it fails on
-the RTL before the change and passes on main. Release 1.1 has the RTL before the change, and so the defect of row 59. Two cases stay
-open on main (row 62): when `rst_n` falls within the setup and hold window of a `vclk` edge at which the output register loads,
-`lbl_valid` can settle late in that cycle, and if no label has been offered since the last vector reset, that edge's word can be
-loaded in part. Closing them needs the offer behind a synchronizer too, and then the locked testbench fails three of its runs, because
-it allows no label after `rst_n` falls.
+Main changes the RTL after two reports on a core reset alone (design review, rows 59 to 64). A core reset clears the FIFO's read side
+only at `vclk` edges after the output register has stopped loading, and the output register loads only from `vclk` flops, so labels
+of the interrupted row can follow at the first two or three `vclk` edges after the fall. A label taken during that flush leaves at its
+edge. The traceback and the FIFO's write side take the vector reset as a clear at `clk` edges, so `in_ready` never samples state that
+the vector reset changes between edges. `make reset-skew`, `make reset-take` and `make reset-cones` check these rules, and each fails
+on the RTL before the change.
 
-Main also runs the flow of 87bb292: it repairs slew, capacitance and setup on the last global route, repairs antennas on the routed
-wires in the detailed-route stage, and runs an ECO that keeps every wire it does not change (`runs/p24_repair_before_routing.rst`).
-Two of the flow's own targets are missed and stand in `signoff/pending` as well: seven of the 33 upper clock nets lie under 90% on
-met3 and met4 after the ECO, and the ECO's detailed router re-lays nets that the ECO did not change.
+Main also runs the flow of 87bb292 (repairs on the last global route, antenna rounds on the routed wires, an ECO that keeps every wire
+it does not change, `runs/p24_repair_before_routing.rst`), with two later changes: the tree stage pairs its taps level by level by the
+least sum of squared distances (248beb9), and the ECO puts delay cells in front of leaves that the routed tree clocks early (00a74af).
+The second of these padded no leaf on P31. No ECO script or patch of an earlier release is left outside the flow.
 
-You build a release from its commit: check out 3574e2e (release 1.1, run P23) or 3c0aa99 (release 1.0, run P12) in a clean clone and
-run `make signoff`. Release 1.0 missed one target, the core clock's insertion delay (3.839 ns at the slow corner against 3.5 ns),
+You build a release from its commit: check out 248beb9 (release 1.3, run P31), 3574e2e (release 1.1, run P23) or 3c0aa99 (release 1.0,
+run P12) in a clean clone and run `make signoff`. The commits after 248beb9 change only documents and run records. Release 1.0 missed one target, the core clock's insertion delay (3.839 ns at the slow corner against 3.5 ns),
 because the router laid most of the clock tree's upper nets on met1 and met2. Release 1.1 kept that tree and held every clock net
 above the leaves to met3 and met4, which brought the latest sink to 3.387 ns. Five other tree structures had been tried for it (runs
 P7, P8, P11, P13 and P15 to P20). `runs/` records the runs.
 
 The RTL was frozen at commit b16c6f8 (W = 14). A later change to `rtl/` needs a reason from a report, a review or a failing test, named
-in its commit message. Since then, 3b53d93 changed the FIFO's read side and the output register after the report above. The other
-changes are assertions only, which leave both kits' synthesized netlists unchanged.
+in its commit message. Since then, 3b53d93 and 89f4b9e changed the FIFO, the output register and the reset paths after the two reports
+above. The other changes are assertions only, which leave both kits' synthesized netlists unchanged.
 
 ## Targets and results
 
-Every figure is from the release run P29 (commit 8d7ff07).
+Every figure is from the release run P31 (commit 248beb9).
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Core clock at ss 1.60 V 100 C, setup | 13.333 ns | +0.480 ns | `signoff` slack |
-| Hold, every mode and corner | 0 ns | +0.072 ns at ff, +0.185 ns at tt, +0.383 ns at ss | `signoff` slack |
-| Vector clock at ss | 14.993 ns | +3.971 ns | the flow's extracted timing after the ECO |
-| Clock insertion delay, clk at ss | at most 3.5 ns | 2.663 to 3.271 ns | `make clock-tree`, both modes |
-| Clock skew, clk at ss | at most 0.6 ns | **0.608 ns, missed** | `make clock-tree`, both modes |
-| Register clock-pin slew at tt | at most 150 ps | 80 ps | `signoff` clocks |
+| Core clock at ss 1.60 V 100 C, setup | 13.333 ns | +0.492 ns | `signoff` slack |
+| Hold, every mode and corner | 0 ns | +0.058 ns at ff, +0.161 ns at tt, +0.393 ns at ss | `signoff` slack |
+| Vector clock at ss | 14.993 ns | +3.909 ns | the flow's extracted timing after the ECO |
+| Clock insertion delay, clk at ss | at most 3.5 ns | 2.972 to 3.458 ns | `make clock-tree`, both modes |
+| Clock skew, clk at ss | at most 0.6 ns | 0.487 ns | `make clock-tree`, both modes |
+| Register clock-pin slew at tt | at most 150 ps | 89 ps | `signoff` clocks |
 | Throughput, `cycles_per_100_blocks` | at most 200 | 200 | `signoff` bench |
 | First label into the FIFO after a row's last block | at most 11 cycles | 10 cycles | `make latency` |
 | Survivor costs into the next block's update | within 2 cycles | 1 cycle from write to use | `make latency` |
-| Standard cells | about 35,000 | 34842 at W = 14 | `make cell-count` |
-| Utilization, aspect ratio | 46%, 1.6:1 | 45.2% at placement, 1.599:1, routed cell area 434,221 um² without taps and fill | `make check-floorplan`, `signoff` figures |
-| Idle power against full load | at most 15% | 10.10% (4.505 of 44.625 mW, tt) | `make idle-power` |
+| Standard cells | about 35,000 | 34871 at W = 14 | `make cell-count` |
+| Utilization, aspect ratio | 46%, 1.6:1 | 45.2% at placement, 1.599:1, routed cell area 432,487 um² without taps and fill | `make check-floorplan`, `signoff` figures |
+| Idle power against full load | at most 15% | 10.07% (4.449 of 44.181 mW, tt) | `make idle-power` |
 | Static IR drop per rail | 3% | 1.79% VPWR, 1.75% VGND | `signoff` ir |
 | Detailed routing, DRC, LVS, antennas, slew | clean | clean | `signoff` |
-| Core reset alone with the reset pins delayed apart | no label offered again, none mixed | 1,350 resets over three seeds pass | `make reset-skew` |
+| Core reset alone with the reset pins delayed apart | no label offered again, none mixed, interrupted labels only in the first three `vclk` edges | 1,350 resets over three seeds pass | `make reset-skew` |
+| A held label taken at each `vclk` edge around a core reset | no label taken twice | 20 of 20 cases pass | `make reset-take` |
+| Registers that run on through one reset | sample nothing that the other reset changes between edges, except through a synchronizer | 0 crossings in both directions | `make reset-cones` |
 | Hand-off views read as a top level would | every pin agrees and is timed | 131 signal pins agree in the abstract, timing views and netlist, and the 127 besides the clocks and test controls carry a path at ss, ff and tt | `make views-link` |
 | IHP reference at slow 1.08 V 125 C | 13.333 ns, hold 0 ns | setup +4.575 ns, hold +0.052 ns in both modes before layout, and every bench run passes on its netlist | `make ihp-timing`, `make ihp-netlist-bench` |
 
-Run P29 is the RTL of 3b53d93 through the scripts of 8d7ff07. The `signoff` figures are recorded in `runs/signoff.csv`. The SRAM
+Run P31 is the RTL of 89f4b9e through the scripts of 248beb9. The `signoff` figures are recorded in `runs/signoff.csv`. The SRAM
 timing and power are estimates, because the kit gives the SRAM a typical Liberty view only.
 
 ## Tools
@@ -76,11 +79,12 @@ PDKs under `$PDK_ROOT`.
 ## Use
 
 `make ci` runs what every landing runs and is the test command: the model's self-test and case check, the four-state check, the
-core reset swept across the vector clock with every reset pin delayed apart, the latency script, signoff's lock, design, bench, mutant and coverage checks on the RTL with both kits' wrappers, the flow through
+core reset swept across the vector clock with every reset pin delayed apart, a held label taken around a core reset, the reset-cone
+check, the latency script, signoff's lock, design, bench, mutant and coverage checks on the RTL with both kits' wrappers, the flow through
 placement, the floorplan and scan check, the scan-shift simulation, signoff's early checks on the placed database and on the IHP
 netlist, the IHP reference synthesis with its hold repair and timing in both modes, the cell count and the bench on the IHP netlist.
-It runs the flow beside the other checks, on at most 14 threads. It took 28 minutes in a clean clone of 8d7ff07 beside the release
-runs P28 and P29, and 16 minutes in a clean clone of 1f9a37c on an otherwise idle machine.
+It runs the flow beside the other checks, on at most 14 threads. It took 29 min 38 s in a clean clone of 00a74af beside the release
+run P30, and 16 minutes in a clean clone of 1f9a37c on an otherwise idle machine.
 
 | Command | What it does |
 |---|---|
@@ -93,6 +97,8 @@ runs P28 and P29, and 16 minutes in a clean clone of 1f9a37c on an otherwise idl
 | `make clock-tree`, `make idle-power`, `make latency` | the project's own checks of targets that `signoff` does not measure |
 | `make xcheck` | a four-state simulation in Icarus: no output unknown after reset |
 | `make reset-skew` | a core reset alone at 150 offsets across the vector clock, on a flattened netlist whose reset pins are delayed 0 to 400 ps apart |
+| `make reset-take` | a held label taken at each `vclk` edge from the fall of a core reset to the sixth edge after its release, in Icarus |
+| `make reset-cones` | on the flattened RTL, no register that runs on through one reset samples what the other reset changes between edges |
 | `make views-link` | the hand-off views linked and timed in fresh sessions, one corner a session |
 | `make views-arcs` | the clock-tree arcs of the timing views against `report_clock_latency` on the final database, one corner a session |
 | `make pg-netlist` | `occ_pg.v` linked with its supply pins and compared with `occ.v` and the final database |
@@ -102,9 +108,8 @@ runs P28 and P29, and 16 minutes in a clean clone of 1f9a37c on an otherwise idl
 | `make w-smooth-proof` | the proof that the W_SMOOTH reload mutant is equivalent (about 21 minutes) |
 
 Each flow stage reads the previous stage's database and writes its own, and reruns only when the content of its inputs changes. `make
-signoff` from a clean checkout took 181 minutes on 8 threads for the release run P29, part of it beside other runs: synthesis 2
-minutes, placement 24, the clock tree 2, global routing 14, detailed routing 51, the ECO 19, the GDS and views 5, and the `signoff` run
-with the project scripts 65.
+signoff` from a clean checkout took 201 minutes on 8 threads for the release run P31: synthesis 2 minutes, placement 24, the clock
+tree 2, global routing 13, detailed routing 71, the ECO 21, the GDS and views 4, and the `signoff` run with the project scripts 64.
 
 ## Documents
 
@@ -114,5 +119,5 @@ with the project scripts 65.
 - `doc/verification.rst`: model, cases, bench runs, project scripts, mutants and coverage
 - `doc/design_review.rst`: the review cases and what covers them
 - `doc/port_record.rst`: what changed from IHP SG13G2 to sky130hd, with both kits' counts
-- `doc/release_notes.rst`: releases 1.2, 1.1 and 1.0, what each contains, what was checked and their known limits
+- `doc/release_notes.rst`: releases 1.3, 1.2, 1.1 and 1.0, what each contains, what was checked and their known limits
 - `runs/runs.rst`: every flow run that decided something
