@@ -482,7 +482,7 @@ and P30. The last column of rows 59 to 66 names the release run P31 (``runs/p31_
      - The read side and the output register take the vector reset alone. ``read_flush``, ``flush_rst_n`` through two ``vclk``
        stages, stops the loads and the reads at a ``vclk`` edge and clears the read pointer at each edge while it is high. The write
        pointer's synchronizer has three stages, so its jump to zero arrives after the loads have stopped. The output register loads
-       only from ``vclk`` flops (row 62). The read side is clear by the fifth ``vclk`` edge after the fall, before the core side leaves
+       only from ``vclk`` flops (row 62). The read side is clear by the fourth ``vclk`` edge after the fall, before the core side leaves
        reset, when ``vclk`` runs at its rated period (interface, Resets).
      - ``make reset-skew``: fails on 0ce8bb3 with all three seeds (labels offered again), passes on 3b53d93. ``test=core_reset``,
        ``test=resets`` and ``test=scan_mode`` on the locked testbench.
