@@ -256,10 +256,12 @@ Resets
 
 Both resets are active low, asserted asynchronously and released inside the block by two-stage synchronizers, so you may drive them from
 an asynchronous source and need not release them on a clock edge. Hold each low for at least 60 ns. The interface document's section
-Resets gives what each reset does, alone and together, and is the one place for those rules. Three of them concern your side of the
+Resets gives what each reset does, alone and together, and is the one place for those rules. Four of them concern your side of the
 block most:
 
 - Keep ``vclk`` running at its rated period while ``rst_n`` is low alone, since the FIFO's read side is then cleared at ``vclk`` edges.
+- Keep ``clk`` running at its rated period while ``vrst_n`` is low alone, since the traceback and the FIFO's write side are then cleared
+  at ``clk`` edges.
 - After ``rst_n`` falls alone, the label already offered stays until you take it, and labels of the interrupted row can still follow
   at the first ``vclk`` edges, as the interface document's section Resets states.
 - Labels carry no row number, so to restart the label stream at a known row, assert both resets.

@@ -289,9 +289,10 @@ Resets
 
 Both resets are active low and are asserted asynchronously. Hold each low for at least 60 ns (four vector-clock cycles, 4.5 core cycles).
 That covers the two-stage reset synchronizers of both domains, which release each domain at its own clock, and the synchronizers of the
-output FIFO. The registers need no clock to reset, with one exception: after a core reset alone, the FIFO's read side is cleared at
-``vclk`` edges. Keep ``vclk`` running at its rated period while ``rst_n`` is low, so that the read side is clear before the core domain
-leaves reset. No port takes a transfer while the logic behind it is in reset: ``in_ready`` is low while the core domain is in reset and
+output FIFO. The registers need no clock to reset, with two exceptions: after a core reset alone, the FIFO's read side is cleared at
+``vclk`` edges, and after a vector reset alone, the traceback and the FIFO's write side are cleared at ``clk`` edges. Keep ``vclk``
+running at its rated period while ``rst_n`` is low, and ``clk`` while ``vrst_n`` is low, so that each side of the FIFO is clear before
+the other side leaves reset. No port takes a transfer while the logic behind it is in reset: ``in_ready`` is low while the core domain is in reset and
 rises at the third ``clk`` edge after ``rst_n`` rises, and ``lbl_valid`` is low while the vector domain is in reset. After a vector reset
 ``lbl_data`` reads zero until the first label is offered. The SRAM contents are not reset and are never read before they are written.
 
