@@ -52,12 +52,12 @@ $(OCC_BUILD)/synth.inputs: FORCE
 $(OCC_BUILD)/1_synth.v: $(OCC_BUILD)/synth.inputs
 	$(call run_stage,$(OCC_BUILD)/1_synth.log,OUT_DIR=$(OCC_BUILD) $(YOSYS) -c flow/synth.tcl)
 
-# Floorplan, with the run-time SRAM views
+# Floorplan, with the run-time cell and SRAM views
 $(OCC_BUILD)/floorplan.inputs: FORCE
-	$(call input_stamp,$@,flow/floorplan.tcl flow/setup.tcl flow/sram_views.py $(OCC_SDC))
+	$(call input_stamp,$@,flow/floorplan.tcl flow/setup.tcl flow/kit_views.py $(OCC_SDC))
 
 $(OCC_BUILD)/2_floorplan.odb: $(OCC_BUILD)/1_synth.v $(OCC_BUILD)/floorplan.inputs
-	@python3 flow/sram_views.py $(OCC_BUILD)/sram
+	@python3 flow/kit_views.py $(OCC_BUILD)
 	$(call run_stage,$(OCC_BUILD)/2_floorplan.log,OUT_DIR=$(OCC_BUILD) $(OPENROAD) flow/floorplan.tcl)
 
 # Power grid

@@ -5,7 +5,9 @@ set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
 
 # Views
 set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The cell abstract is the run-time copy that flow/kit_views.py writes, whose
+# diodes have no gate area
+set cell_lef $out_dir/cells/sky130_fd_sc_hd.lef
 set cell_lef_extra $kit_dir/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
 set cell_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_lef $out_dir/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
