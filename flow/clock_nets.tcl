@@ -23,6 +23,30 @@ proc set_held_routing_layers {} {
   set_routing_layers -signal met1-$max_routing_layer -clock met3-$max_routing_layer
 }
 
+# Take the upper tree's double spacing off for a repair pass
+# The incremental global router can find no path at double spacing for an
+# upper clock net among the diodes that antenna repair brings, and stops with
+# GRT-0183 (heap underflow). The rules come off for the incremental passes and
+# go back on before each full global route, each detailed route and each
+# report of the held wire, which finds the upper tree by its rule.
+proc release_clock_rules {} {
+  set released {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend released $net $rule
+    $net setNonDefaultRule NULL
+  }
+  return $released
+}
+
+# Put back the rules that release_clock_rules took off
+proc restore_clock_rules {released} {
+  foreach {net rule} $released {
+    $net setNonDefaultRule $rule
+  }
+}
+
 # Keep the clock tree's cells in place while repairs legalize
 # Legalization that moves a clock cell puts its nets back into the router's
 # incremental pass, which has laid such nets on met1 and met2. The diodes on

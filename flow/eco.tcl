@@ -197,7 +197,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set violations [check_antennas]
   puts "eco: round $round, $violations nets break an antenna rule"
   if {$violations == 0} break
+  set clock_rules [release_clock_rules]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  restore_clock_rules $clock_rules
   detailed_route -output_drc $out_dir/6_3_eco_violations.rpt -droute_end_iter 20 -verbose 1
   puts "eco: [count_markers] violations after antenna repair"
 }

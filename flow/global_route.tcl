@@ -48,6 +48,7 @@ global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_ho
 # The full route below changes the guides that the diodes are placed for, so
 # they go in for half the limit. The detailed-route stage repairs what is left
 # on the routed wires.
+set clock_rules [release_clock_rules]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50
 check_placement -verbose
 
@@ -62,6 +63,7 @@ hold_clock_cells LOCKED
 detailed_placement
 hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_final.rpt
+restore_clock_rules $clock_rules
 
 # Route every net again in one pass
 # On an earlier tree the upper clock nets' guides fell from 87.6% to 80.8% on
@@ -76,6 +78,7 @@ report_held_wire grt_routed
 # after detailed routing. The clock nets keep the full route's guides.
 set clock_guides [save_clock_guides]
 estimate_parasitics -global_routing
+set clock_rules [release_clock_rules]
 global_route -start_incremental
 repair_design -max_wire_length 800 -slew_margin 15 -cap_margin 10
 repair_timing -setup
@@ -83,6 +86,7 @@ hold_clock_cells LOCKED
 detailed_placement
 hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_repaired.rpt
+restore_clock_rules $clock_rules
 report_held_wire grt_incremental
 restore_clock_guides $clock_guides
 report_held_wire grt
