@@ -16,7 +16,8 @@ met3 and met4, read against the requirements, the specification's clock sections
 (P21, ``runs/p21_held_tree.rst``). Rows 59 to 62 come from a report on a core reset alone, which showed that row 18's fix fails where
 the reset reaches the flops at different times, and from a reading of every reset crossing of that kind in the RTL. Row 63 comes from
 the release run P28 that followed, row 64 from a second report on a core reset alone, and rows 65 and 66 from the release runs P29
-and P30. The last column of rows 59 to 66 names the release run P31 (``runs/p31_release.rst``).
+and P30. The last column of rows 59 to 66 names the release run P31 (``runs/p31_release.rst``). Row 67 comes from a report of an
+antenna fault in the layout of 589c6ab, and its last column names the release run P32 (``runs/p32_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -557,3 +558,18 @@ and P30. The last column of rows 59 to 66 names the release run P31 (``runs/p31_
        248beb9).
      - The tree stage's own estimate. Trial C1, the tree stage alone on P30's placement: latest sink 3.428 ns.
      - Holds on P31: ``make clock-tree`` reads the latest sink at 3.458 ns at ss against 3.5 ns.
+   * - 67
+     - Found by a report on 589c6ab, not by a reading. Measured on the GDS, the net ``u_acs.g_second_level[4].u_min3.cost2[11]`` had
+       a side-area ratio of 3772 on met3 at ``u_acs.survivor[0][101]$_SDFFCE_PP0P_/SCD``, against the technology LEF's limit of 3130
+       for the diffusion that joins it there. The flow's antenna rounds and ``signoff``'s antenna check passed it, because the kit's
+       abstract gives the diode's pin a gate area equal to its diffusion (0.4347 um²), and check_antennas adds that pin to the gates
+       of its net. It read 998.55 there, with one diode beside the flop's 0.159 um².
+     - serious
+     - The flow reads the cells through a run-time copy of the kit's abstract in which the diode's pin has no gate area, and which
+       gives 0.06 um² to any input pin without one (commit 1d13c61). The databases carry that abstract, so the flow's repairs and
+       ``signoff``'s antenna check count real gates only. The upper clock nets leave their double spacing off for the incremental
+       repair passes, after the global router stopped twice with GRT-0183 among the added diodes (commit e095a1a).
+     - ``signoff`` antenna on the database of 589c6ab read through the new abstract (trial R1): 3 nets fail, this one at 3728.55
+       against 3130.28. Through the kit's abstract it passes.
+     - Holds on P32: ``signoff``'s antenna check passes with the run-time abstract in the database, and this net reads 996.35 on met3
+       against 5034.32, with 14 diodes. No check here measured the GDS itself.

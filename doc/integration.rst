@@ -4,14 +4,15 @@ Integration notes
 The block ``occ`` is one flat hardened level of 2,943.54 by 1,849.60 um with seven SRAM macros inside. It routes on met1 to met4 and
 leaves met5 to you. You place it as a hard macro, connect its signal pins, drive its two clocks and two resets, and join its met4
 supply straps with met5 straps of your own. This document gives what you must provide and what you receive. Every figure names the run
-that measured it. The views below come from release 1.3's release run P31 (commit 248beb9), ``make signoff`` from a clean checkout.
+that measured it. The views below come from release 1.4's release run P32 (commit e095a1a), ``make signoff`` in a clone of that
+commit.
 Figures that name run P9 were measured on release 1.0's layout, which P12 rebuilt byte for byte, and were not measured again.
 
 The full ``signoff`` run on the database and layout of the release run gave SIGNOFF PASS. It covers routing, DRC, LVS, antennas,
 timing in both modes at every corner, slew, power, the power grid and static IR drop. Every one of the project's own checks passes,
-``make clock-tree`` included: the core clock's insertion delay is 2.972 to 3.458 ns at ss against 3.5 ns, with 0.487 ns of skew
+``make clock-tree`` included: the core clock's insertion delay is 2.901 to 3.343 ns at ss against 3.5 ns, with 0.442 ns of skew
 against 0.6 ns. Two of the flow's own targets stay open in ``signoff/pending`` (the held clock wire and the ECO's rerouted nets), so
-release 1.3 is not signed off as a release, and release 1.1 (run P23, commit 3574e2e) stays the last one that is. The clock figures
+release 1.4 is not signed off as a release, and release 1.1 (run P23, commit 3574e2e) stays the last one that is. The clock figures
 below are the ones that the views carry.
 
 Hand-off views
@@ -30,23 +31,23 @@ views in place.
      - Built by
    * - ``occ.gds``
      - layout, with the kit's cell and SRAM layouts merged in
-     - run P31, commit 248beb9
+     - run P32, commit e095a1a
    * - ``occ.lef``
      - abstract: signal pins on met2 and met3, supply pins ``VPWR`` and ``VGND`` on the met4 straps, obstructions on the wells and on
        li1 to met4
-     - run P31, commit 248beb9
+     - run P32, commit e095a1a
    * - ``occ.v``, ``occ_pg.v``
      - netlist without and with supply connections, with the scan chains stitched
-     - run P31, commit 248beb9
+     - run P32, commit e095a1a
    * - ``occ_ss.spef``, ``occ_ff.spef``, ``occ_tt.spef``
      - parasitics extracted by OpenRCX with the kit's maximum, minimum and nominal rules
-     - run P31, commit 248beb9
+     - run P32, commit e095a1a
    * - ``occ_ss.lib``, ``occ_ff.lib``, ``occ_tt.lib``
      - timing views of the functional mode at ss 1.60 V 100 C, ff 1.95 V -40 C and tt 1.80 V 25 C
-     - run P31, commit 248beb9
+     - run P32, commit e095a1a
    * - ``occ_func.sdc``, ``occ_shift.sdc``
      - constraints of the functional and the scan shift mode, as the block is timed
-     - run P31, commit 248beb9
+     - run P32, commit e095a1a
 
 Each timing view comes from an OpenROAD session that loads only its own corner, so that the fast view carries fast clock-to-output
 delays. The views are written without the board's driving cell, so every arc starts at the block's pin and you time your own driver in
@@ -59,28 +60,28 @@ release into the reset synchronizers. ``scan_en`` and ``scan_mode`` carry no arc
 
 The SDC files hold the mode's constraints as the block's own timing reads them, with propagated clocks, the board's ``buf_2`` drive, a
 20 fF load and the derates. The port delays count from the clock pin of one register near the mean clock arrival at ss and ff
-(``-reference_pin``), so they apply to this netlist only. In run P31 these registers are ``u_traceback.label_data[6]$_DFFE_PP_`` on
-``clk`` and ``u_label_out.lbl_data[15]$_DFFE_PN0P_`` on ``vclk`` (run P9: ``u_config.rs_bias[12]$_DFFE_PP_`` and
+(``-reference_pin``), so they apply to this netlist only. In run P32 these registers are ``u_acs.branch_cost[8][12]$_DFF_P_`` on
+``clk`` and ``u_label_fifo.read_gray[4]$_DFFE_PN0P_`` on ``vclk`` (run P9: ``u_config.rs_bias[12]$_DFFE_PP_`` and
 ``u_label_out.lbl_data[27]$_DFFE_PN0P_``).
 
-When ``flow/views.sh`` built the views of runs P9, P12, P23, P29 and P31, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133
+When ``flow/views.sh`` built the views of runs P9, P12, P23, P29, P31 and P32, it read the abstract back in OpenROAD (2,943.54 by 1,849.6 um, 133
 pins, two of them supplies), read each Liberty view back in OpenSTA (137 pins and 216 arc sets each) and read each SPEF back onto the
 final database right after writing it. ``make views-arcs`` compares the clock-tree path arcs of the three Liberty views with
 ``report_clock_latency`` on the final database and each view's SPEF, one corner a session, without derates and without a driving
-cell. On run P31's views all 24 arcs agree within 0.01 ps. Neither ``occ.gds`` nor the kit's SRAM layout holds a met5
+cell. On run P32's views all 24 arcs agree within 0.01 ps. Neither ``occ.gds`` nor the kit's SRAM layout holds a met5
 or via4 shape. ``occ.gds`` is the same file on which the full ``signoff`` run of the release run checked DRC and LVS.
 
 ``make views-link`` (``scripts/views_link.sh``, part of ``make signoff``) then reads the views as a top level would, each in a fresh
-session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (411,300 instances on P31), and for each corner a
+session: the netlist ``occ.v`` linked against the kit's cells and the SRAM's view (412,262 instances on P32), and for each corner a
 top with one instance of ``occ`` linked to the abstract and that corner's Liberty view and timed with both clocks at its ports. On the
 release run the abstract, each timing view and the netlist name the same 131 signal pins with the same directions, and each of the 127
 signal pins other than the clocks and the two test controls carries a timing path through the view at ss, ff and tt.
 
 ``make pg-netlist`` reads ``occ_pg.v`` back against the kit's LEF and the SRAM's LEF, checks that every cell's and macro's supply pins
 sit on ``VPWR`` and ``VGND`` as the cell expects, and compares every instance and connection with ``occ.v`` and the final database. On
-run P31's views it found every supply pin on its own rail and no difference in 411,300 instances. ``make abstract-route``
+run P32's views it found every supply pin on its own rail and no difference in 412,262 instances. ``make abstract-route``
 places the abstract in a larger trial die, routes 35 of its signal pins (both clocks among them) to the die's own pins, drops vias
-from met5 straps onto its supply pins at the IR-drop check's feed points, and reports the detailed router's violations. On runs P21, P29 and P31
+from met5 straps onto its supply pins at the IR-drop check's feed points, and reports the detailed router's violations. On runs P21, P29, P31 and P32
 it routed without a violation and fed every feed point, once the feed points had left out the short stripe pieces at the SRAM
 rings that the abstract writes as obstructions. Route to the supply pins on the long met4 stripes, not onto those pieces.
 
@@ -154,10 +155,10 @@ Clocks
 ``clk`` and ``vclk`` are asynchronous, so declare them so at the top level. The block bounds its own crossing with maximum-delay
 constraints, and the timing views hold no arc between the two clocks.
 
-The insertion delays below are the clock-tree path arcs of the run P31 views, for the rising edge. They include every register and SRAM
+The insertion delays below are the clock-tree path arcs of the run P32 views, for the rising edge. They include every register and SRAM
 clock pin and assume a sharp edge at the block's pin, without derate.
 
-.. list-table:: Insertion delay in the timing views, run P31 (ns)
+.. list-table:: Insertion delay in the timing views, run P32 (ns)
    :header-rows: 1
 
    * - Corner
@@ -166,18 +167,18 @@ clock pin and assume a sharp edge at the block's pin, without derate.
      - ``vclk`` earliest
      - ``vclk`` latest
    * - ss 1.60 V 100 C
-     - 2.729
-     - 3.192
-     - 1.009
+     - 2.662
+     - 3.082
+     - 1.008
      - 1.047
    * - tt 1.80 V 25 C
-     - 1.546
-     - 1.813
-     - 0.582
-     - 0.605
+     - 1.503
+     - 1.741
+     - 0.581
+     - 0.604
    * - ff 1.95 V -40 C
-     - 1.050
-     - 1.224
+     - 1.020
+     - 1.175
      - 0.395
      - 0.412
 
@@ -185,10 +186,10 @@ The arcs are scalar, so a slow edge from your driver does not appear in them. Wi
 assume, the mean arrival rises by 0.10 ns on ``clk`` and 0.11 ns on ``vclk`` at ss (run P9).
 
 The port budgets count from the mean clock arrival at the block's registers, and the port registers (97 on ``clk``, 42 on ``vclk``)
-lie within the port skew below of that mean. Both come from the clocks check of run P31's full ``signoff`` run, which measures them
+lie within the port skew below of that mean. Both come from the clocks check of run P32's full ``signoff`` run, which measures them
 with the ``buf_2`` drive and the derates, against its bar of 0.5 ns for the port skew.
 
-.. list-table:: Mean clock arrival and port skew, run P31 (ns)
+.. list-table:: Mean clock arrival and port skew, run P32 (ns)
    :header-rows: 1
 
    * - Corner
@@ -197,20 +198,20 @@ with the ``buf_2`` drive and the derates, against its bar of 0.5 ns for the port
      - ``vclk`` mean arrival
      - ``vclk`` port skew
    * - ss
-     - 3.028
-     - 0.114
-     - 1.147
-     - 0.009
+     - 2.935
+     - 0.102
+     - 1.146
+     - 0.010
    * - tt
-     - 1.721
-     - 0.052
-     - 0.659
+     - 1.660
+     - 0.054
+     - 0.658
      - 0.006
    * - ff
-     - 1.164
-     - 0.030
-     - 0.448
-     - 0.004
+     - 1.123
+     - 0.036
+     - 0.447
+     - 0.005
 
 The port budgets are the specification's limits.
 
@@ -360,18 +361,18 @@ next table.
      - Left of the 3% share
      - Run
    * - ``VPWR``
-     - 1.79% (32.3 mV)
+     - 1.80% (32.3 mV)
      - SRAM ``u_dc2``
-     - 1.21% (21.7 mV)
-     - P31, full ``signoff``
+     - 1.20% (21.7 mV)
+     - P32, full ``signoff``
    * - ``VGND``
-     - 1.75% (31.5 mV)
+     - 1.75% (31.6 mV)
      - SRAM ``u_dc2``
-     - 1.25% (22.5 mV)
-     - P31, full ``signoff``
+     - 1.25% (22.4 mV)
+     - P32, full ``signoff``
 
-These figures come from a static analysis at tt with the activity of the testbench's sustained workload (118.4 mW in all on run
-P31). Release 1.1's run P23 read 1.80% and 1.70%, with 321 ``VGND`` feed points. Because the SRAM power is assumed, all these figures are estimates.
+These figures come from a static analysis at tt with the activity of the testbench's sustained workload (118.5 mW in all on run
+P32). Release 1.3's run P31 read 1.79% and 1.75%, and release 1.1's run P23 read 1.80% and 1.70%, with 321 ``VGND`` feed points. Because the SRAM power is assumed, all these figures are estimates.
 
 Test
 ----
@@ -477,12 +478,17 @@ The block leaves these to you:
 
 - met5 over the whole block, for your supply grid and routing. The abstract blocks li1 to met4 over the whole outline, and the layout
   holds no met5.
-- Metal density fill. The block has filler cells in its rows but no metal fill, and the DRC of run P31 did not check density. Fill the
+- Metal density fill. The block has filler cells in its rows but no metal fill, and the DRC of run P32 did not check density. Fill the
   block's area with the rest of the chip and check density there.
 - The SRAM figures. The kit gives the SRAM a typical Liberty view only, and every corner of the block uses it. The timing of every path
   into or out of an SRAM, the clock arrival at the SRAM clock pins, the SRAM power and the IR drop therefore rest on the typical view and
   on the 8 mW assumed for each SRAM, and are estimates. The block's constraints derate the SRAM's own delays by 10% instead of 5% to
   allow for this.
-- LVS and DRC inside the SRAMs. Run P31's LVS compared 411,300 instances, 42,686 nets and 133 ports with each SRAM as a black box, and
+- LVS and DRC inside the SRAMs. Run P32's LVS compared 412,262 instances, 42,694 nets and 133 ports with each SRAM as a black box, and
   its DRC did not look inside the SRAMs. The kit's SRAM layout is merged into ``occ.gds`` and is checked only by your own chip-level DRC
   and LVS.
+- Antennas at the block's pins. The abstract ``occ.lef`` carries no antenna figures, so check_antennas at your level sees no gate
+  behind the block's input pins and no diffusion behind its outputs, and a net of yours that ends on an input pin goes unchecked.
+  Give each input pin an ``ANTENNAGATEAREA`` in your copy of the abstract (0.06 um² where you have no better figure), as the flow
+  does for the SRAM's pins. Inside the block, ``signoff``'s antenna check passed on run P32, with the diode counted as diffusion
+  only.

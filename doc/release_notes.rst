@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 1.4 (not signed off as a release)
+-----------------------------------------
+
+Release 1.4 is the RTL of 89f4b9e through the flow and scripts of e095a1a. Its release run, P32, was ``make signoff`` in a clone of
+e095a1a with an empty home folder. Its build folder held synthesis to placement from a clean run of 1d13c61,
+whose inputs e095a1a does not change, and a clean clone of e095a1a rebuilt those databases byte for byte
+(``runs/p32_release.rst``).
+
+**Release 1.4 meets every target of the specification on its release run.** ``signoff`` gives SIGNOFF PASS, and every project
+script passes, ``make clock-tree`` included. The two rows of the flow's own targets stay open in ``signoff/pending``
+(``occ_held_clock_wire`` and ``occ_eco_rerouted_nets``), so ``signoff run --release`` can't pass, it was not run, and 1.4 is not
+signed off as a release. Release 1.1 stays the last release signed off. Its flow also counted each diode as a gate, and its layout
+was not checked again for that.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- Flow (1d13c61), after a report of an antenna fault in the layout of 589c6ab (design review, row 67): the flow reads the cells
+  through a run-time copy of the kit's abstract in which the diode's pin has no gate area, and which gives 0.06 um² to any input pin
+  without one. The databases carry that abstract, so the flow's antenna repairs and ``signoff``'s antenna check count real gates
+  only. In 1.3 each diode counted as a gate of 0.4347 um², and a report measured one net of the layout at 3772 against a limit of
+  3130 on met3 in the GDS while both passed it.
+- Flow (e095a1a): the upper clock nets leave their double spacing off for the antenna repairs and the incremental repair passes, and
+  take it back before each full global route, each detailed route and each report of the held wire. With the diodes' gate area gone,
+  the global router had stopped with GRT-0183 on an upper clock net among the added diodes.
+- The layout holds 5,485 diodes, against 4,222 in 1.3's layout as R1 rebuilt it, and setup at ss is +0.307 ns, against +0.492 ns.
+- No RTL, constraint or testbench changed.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+On the release run P32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/occ.toml``
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, rebuilt, levels, faults, record. This is the second run on the same
+       files, with the locked limits at hand; the run inside ``make signoff`` had none to compare and passed the other 28
+   * - antennas
+     - ``signoff``'s antenna check passes, 0 nets, with the run-time abstract in the database. The reported net reads 996.35 on met3
+       against 5034.32, with 14 diodes. On 1.3's layout (R1) the same check fails on three nets, the reported one at 3728.55 against
+       3130.28, and passes with the kit's abstract.
+   * - setup and hold, both modes, ss, tt and ff
+     - setup +0.307 ns at ss, hold +0.061 ns at ff, +0.154 ns at tt, +0.378 ns at ss
+   * - project scripts
+     - all eighteen pass: ``make xcheck``, ``make reset-skew``, ``make reset-take``, ``make reset-cones``, ``make latency``,
+       ``make scan-shift``, ``make cell-count``, ``make check-floorplan``, ``make clock-tree``, ``make idle-power``,
+       ``make views-link``, ``make views-arcs``, ``make pg-netlist``, ``make abstract-route``, ``make bench-ihp``,
+       ``make early-ihp``, ``make ihp-timing`` and ``make ihp-netlist-bench``
+   * - clock tree (``make clock-tree``)
+     - pass, insertion delay 2.901 to 3.343 ns at ss with 0.442 ns of skew, and 1.110 to 1.273 ns at ff (skew 0.163 ns), in both
+       modes
+   * - idle power
+     - pass, 10.05% of full load
+   * - ``make ci``
+     - passed in a clean clone of e095a1a in 16 min 6 s, on 7 cores beside P32
+
+Known limits
+~~~~~~~~~~~~
+
+- The hand-off abstract ``occ.lef`` carries no antenna figures on its pins, so a top level's check_antennas sees no gate behind the
+  block's inputs (integration notes, Left to the top level).
+- The antenna figures of the SRAM pins rest on the assumed 0.06 um² of gate and leave out the metal inside the SRAM. No check here
+  measured the GDS itself.
+- Six of the 33 upper clock nets lie under 90% on met3 and met4 after the ECO, 94.5% of their wire (``occ_held_clock_wire``). The ECO
+  routed 136 nets again, and 461 nets came out with other wires (``occ_eco_rerouted_nets``).
+- ``make reset-skew`` has no metastability and delays reset pins only. ``make reset-cones`` counts a register that a reset clears at
+  the clock from an asynchronous source (``store_count``) as clean, although it can settle late at that one edge, and it does not
+  check the 3,580 flops of ``clk`` without a reset.
+- ``signoff``'s mutant check on P32 caught 30 of 30 and 19 of 20 mutants. The survivor, ``u_traceback.label_valid`` without its
+  asynchronous reset, is equivalent at the ports by a reading of the RTL that the check's prover did not confirm (verification,
+  Mutants and coverage).
+- The kit gives the SRAM a typical Liberty view only. Every timing and power figure that depends on an SRAM, at every corner, is an
+  estimate, with a 10% derate on the macro's delays.
+- LVS treats the SRAMs as black boxes, and signoff's DRC did not check metal density: fill is left to the top level.
+- The IHP reference's hold miss at the fast corner (0.027 ns at ``B_ADDR[1]`` of ``u_bp0`` and ``u_bp1``, timed by hand on release
+  1.0's netlist) was not timed again on 1.4's netlist.
+
 Release 1.3 (not signed off as a release)
 -----------------------------------------
 
@@ -43,7 +124,8 @@ On the release run P31:
    * - Check
      - Result
    * - ``signoff run signoff/occ.toml``
-     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, rebuilt, levels, faults, record
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, rebuilt, levels, faults, record. This is the second run on the same
+       files, with the locked limits at hand; the run inside ``make signoff`` had none to compare and passed the other 28
    * - setup and hold, both modes, ss, tt and ff
      - setup +0.492 ns at ss, hold +0.058 ns at ff, +0.161 ns at tt, +0.393 ns at ss
    * - project scripts
@@ -120,7 +202,8 @@ On the release run P29:
    * - Check
      - Result
    * - ``signoff run signoff/occ.toml``
-     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, rebuilt, levels, faults, record
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, rebuilt, levels, faults, record. This is the second run on the same
+       files, with the locked limits at hand; the run inside ``make signoff`` had none to compare and passed the other 28
    * - setup and hold, both modes, ss, tt and ff
      - setup +0.480 ns at ss, hold +0.072 ns at ff, +0.185 ns at tt, +0.383 ns at ss
    * - project scripts

@@ -347,7 +347,7 @@ Mutants and coverage
 --------------------
 
 signoff's mutant check draws 30 mutants over all modules and 20 in control logic, of which the bench runs must catch 26 and 14. The
-full ``signoff`` run of the release run P31 (RTL of 89f4b9e) catches 30 of 30 (100%, with 3 more proved equivalent and 1 set aside
+full ``signoff`` run of the release runs P31 and P32 (RTL of 89f4b9e) catches 30 of 30 (100%, with 3 more proved equivalent and 1 set aside
 by rule) and 19 of 20 in control logic (95.0%). Two mutants had survived earlier runs. The tests that now catch them are these:
 
 .. list-table::
@@ -372,7 +372,7 @@ run fails at the forward-gate assertion. The unmodified RTL passes every run.
 signoff's own mutant runs simulate the design as Yosys reads it, flattened and without assertions, and the bench must not reach inside
 the design. The busy-flag mutant therefore survived that check whenever it was drawn.
 
-The survivor on P31 is ``u_traceback.label_valid`` without its asynchronous reset (``rtl/occ_traceback.sv``, line 195), drawn since
+The survivor on P31 and P32 is ``u_traceback.label_valid`` without its asynchronous reset (``rtl/occ_traceback.sv``, line 195), drawn since
 89f4b9e changed that block. It is equivalent at the ports, by this reading, though signoff's prover, which starts from zeros, did
 not show it. Without the reset, ``label_valid`` keeps its value from the fall of the core reset to the next ``clk`` edge, and then
 takes ``start || rank_valid``, which the reset holds low. In that interval it reaches the FIFO's write enable, whose pointer the

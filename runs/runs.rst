@@ -331,6 +331,28 @@ hold, overflow and DRC are judged only from the clock tree on.
      - 0 (router), clean (GDS)
      - 432,487 (``signoff`` figure)
      - ``p31_release.rst``
+   * - R1
+     - 89f4b9e
+     - ``make gds`` in a checkout of 589c6ab (release 1.3's flow), after a report of an antenna fault in its GDS; the ECO's figures
+       equal P31's, and ``signoff`` antenna fails on three nets once the database carries an abstract whose diode has no gate area
+     - +0.492 (flow)
+     - 0
+     - +0.056 ff (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``p32_release.rst``
+   * - P32
+     - 89f4b9e
+     - ``make signoff`` from a clean clone of 1d13c61, stopped in global routing by GRT-0183; the flow of e095a1a went on from its
+       placement, release 1.4 (SIGNOFF PASS, every project script passed)
+     - +0.307
+     - 0
+     - +0.061 ff
+     - 0
+     - 0 (router), clean (GDS)
+     - 435,737 (``signoff`` figure)
+     - ``p32_release.rst``
 
 Synthesis counts
 ----------------

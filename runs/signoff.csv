@@ -6,16 +6,16 @@ occ,bench_first_label_latency_ns,193.126
 occ,bench_first_label_vclk_edges,4
 occ,bench_idle_end_ns,57880.5
 occ,bench_idle_start_ns,55380.5
-occ,cell_area_um2,432487
+occ,cell_area_um2,435737
 occ,core_area_um2,5.34332e+06
 occ,die_area_um2,5.44437e+06
-occ,excepted_endpoints,1588
+occ,excepted_endpoints,1760
 occ,exceptions,30
-occ,hold_slack_ns,0.0579
+occ,hold_slack_ns,0.061203
 occ,max_delays_ns,89.333
 occ,period_ns,13.333
-occ,power_mw,118.434
-occ,setup_slack_ns,0.492383
+occ,power_mw,118.471
+occ,setup_slack_ns,0.306605
 occ,synth_cells,34871
-occ,timed_endpoints,17634
-occ,wire_length_um,2.63043e+06
+occ,timed_endpoints,17720
+occ,wire_length_um,2.62753e+06
